@@ -1,45 +1,207 @@
 #!/usr/bin/env python3
-"""Farrow branch coefficients."""
+"""Farrow branch coefficients.
 
+The branch polynomials are designed directly for the interpolation error:
+the worst complex error over the design band and the fractional delay is
+minimized by a linear program, with the interpolator kept exact at the
+sample instants and exact for every cubic polynomial input, so that the
+error falls with the fourth power of frequency toward DC. The rounding to
+integers keeps both exactness at the sample instants and the symmetry.
+
+The released design of the earlier tables (a Kaiser-windowed sinc fitted by
+cubics, s14.12) is kept as released_table() for the comparison in the
+specification, section Farrow resampler.
+
+Run it to write rtl/farrow_coeffs_pkg.sv; --table prints the error table."""
+
+import argparse
+import itertools
 import pathlib
 import sys
 
 import numpy as np
+from scipy.optimize import linprog
 
-BETA = 5.0
-FIT_POINTS = 4096
-FRACTION_BITS = 12
+FRACTION_BITS = 13
 COEFFICIENT_BITS = 14
 ORDERS = 4
 SUPPORTED_TAPS = (4, 6, 8)
 
+# design band and grid
+BAND_EDGE = 0.3            # cycles per sample
+REPRODUCED_DEGREE = 3      # polynomial inputs of this degree and below are exact
+BAND_POINTS = 120
+DELAY_POINTS = 33
+ANGLES = 8                 # |e| <= s by its projections on these directions
+
+# earlier design, kept for comparison
+RELEASED_BETA = 5.0
+RELEASED_FIT_POINTS = 4096
+RELEASED_FRACTION_BITS = 12
+
+TABLE_FREQUENCIES = (1 / 32, 1 / 16, 1 / 8, 1 / 4, 3 / 8)
+
 PACKAGE_PATH = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "farrow_coeffs_pkg.sv"
 
 
-def kernel(x, taps):
+# ---------------------------------------------------------------- design
+
+def response_row(taps, frequency, mu):
+    """Complex response of every table entry [order][tap] at one point, and the wanted value."""
+    t = 2.0 * mu - 1.0
+    delays = np.exp(-2j * np.pi * frequency * np.arange(taps))
+    row = np.concatenate([t ** order * delays for order in range(ORDERS)])
+    wanted = np.exp(-2j * np.pi * frequency * (taps / 2 - 1 + mu))
+    return row, wanted
+
+
+def equality_constraints(taps):
+    """Symmetry, exactness at mu = 0 and 1, and exact cubic polynomials."""
+    rows = []
+    values = []
+
+    def entry(order, tap):
+        return order * taps + tap
+
+    for order in range(ORDERS):
+        sign = 1 if order % 2 == 0 else -1
+        for tap in range(taps // 2):
+            row = np.zeros(ORDERS * taps)
+            row[entry(order, tap)] = 1.0
+            row[entry(order, taps - 1 - tap)] = -sign
+            rows.append(row)
+            values.append(0.0)
+    for tap in range(taps):
+        at_zero = np.zeros(ORDERS * taps)
+        at_one = np.zeros(ORDERS * taps)
+        for order in range(ORDERS):
+            at_zero[entry(order, tap)] = (-1.0) ** order
+            at_one[entry(order, tap)] = 1.0
+        rows += [at_zero, at_one]
+        values += [1.0 if tap == taps // 2 - 1 else 0.0, 1.0 if tap == taps // 2 else 0.0]
+    # sum_k h_k(t) k^p equals the wanted position ((T-1)/2 + t/2)^p for every t
+    for degree in range(REPRODUCED_DEGREE + 1):
+        wanted = np.polynomial.polynomial.polypow([(taps - 1) / 2, 0.5], degree)
+        wanted = np.concatenate([wanted, np.zeros(ORDERS)])[:ORDERS]
+        for order in range(ORDERS):
+            row = np.zeros(ORDERS * taps)
+            row[order * taps:(order + 1) * taps] = np.arange(taps, dtype=float) ** degree
+            rows.append(row)
+            values.append(wanted[order])
+    return np.array(rows), np.array(values)
+
+
+def real_table(taps):
+    """Minimax coefficients before rounding, indexed [order][tap]."""
+    if taps not in SUPPORTED_TAPS:
+        raise ValueError(f"taps must be one of {SUPPORTED_TAPS}, not {taps}")
+    matrix, values = equality_constraints(taps)
+    particular = np.linalg.lstsq(matrix, values, rcond=None)[0]
+    if not np.allclose(matrix @ particular, values, atol=1e-9):
+        raise AssertionError(f"T={taps}: the constraints can't all hold")
+    _, singular, right = np.linalg.svd(matrix)
+    rank = int(np.sum(singular > 1e-9))
+    null = right[rank:].T
+    if null.shape[1] == 0:
+        return particular.reshape(ORDERS, taps)
+
+    points = [response_row(taps, f, mu)
+              for f in np.linspace(0.0, BAND_EDGE, BAND_POINTS)
+              for mu in np.linspace(0.0, 1.0, DELAY_POINTS)]
+    rows = np.array([row for row, _ in points])
+    wanted = np.array([value for _, value in points])
+    free = rows @ null
+    offset = rows @ particular - wanted
+
+    # minimize s subject to Re(e^{ja} (offset + free z)) <= s for every a
+    blocks = []
+    bounds = []
+    for angle in np.arange(ANGLES) * 2.0 * np.pi / ANGLES:
+        turn = np.exp(1j * angle)
+        blocks.append(np.hstack([(turn * free).real, -np.ones((len(rows), 1))]))
+        bounds.append(-(turn * offset).real)
+    count = null.shape[1]
+    cost = np.zeros(count + 1)
+    cost[-1] = 1.0
+    result = linprog(cost, A_ub=np.vstack(blocks), b_ub=np.concatenate(bounds),
+                     bounds=[(None, None)] * count + [(0.0, None)], method="highs")
+    if result.status != 0:
+        raise AssertionError(f"T={taps}: the linear program failed: {result.message}")
+    return (particular + null @ result.x[:count]).reshape(ORDERS, taps)
+
+
+def full_from_half(half):
+    """Full table from its half [order][tap < T/2] by the branch symmetry."""
+    rows = []
+    for order, row in enumerate(half):
+        sign = 1 if order % 2 == 0 else -1
+        values = [int(value) for value in row]
+        rows.append(values + [sign * value for value in reversed(values)])
+    return rows
+
+
+def round_table(real, fraction_bits=FRACTION_BITS):
+    """Integer table, exact at mu = 0 and 1 and symmetric.
+
+    Orders 0 and 1 of the half table are rounded down or up, each choice
+    tried, and orders 2 and 3 follow from the exactness at mu = 0 and 1. The
+    choice kept has the smallest worst ratio of rounded to unrounded error
+    over the band."""
+    taps = real.shape[1]
+    half = taps // 2
+    unity = 1 << fraction_bits
+    at_zero = np.array([unity if tap == half - 1 else 0 for tap in range(half)])
+    scaled = real[:, :half] * unity
+    floors = np.floor(scaled[:2])
+    grid = np.linspace(1.0 / 128, BAND_EDGE, 24)
+    reference = np.array([sine_error(real, f, fraction_bits=0) for f in grid])
+    best = None
+    for choice in itertools.product((0, 1), repeat=2 * half):
+        lower = floors + np.array(choice).reshape(2, half)
+        # c0 + c2 = (v(0) + v(1)) / 2 and c1 + c3 = (v(1) - v(0)) / 2, v(1) = 0 on the half
+        order2 = at_zero // 2 - lower[0]
+        order3 = -(at_zero // 2) - lower[1]
+        table = full_from_half(np.vstack([lower, order2, order3]).astype(np.int64))
+        ratio = max(sine_error(table, f, fraction_bits=fraction_bits) / wanted
+                    for f, wanted in zip(grid, reference))
+        if best is None or ratio < best[0]:
+            best = (ratio, table)
+    return best[1]
+
+
+_TABLES = {}
+
+
+def coefficients(taps):
+    """Full integer table: 4 lists (order m = 0..3) of taps integers, value h / 2**FRACTION_BITS."""
+    if taps not in _TABLES:
+        _TABLES[taps] = round_table(real_table(taps))
+    return [list(row) for row in _TABLES[taps]]
+
+
+def half_table(taps):
+    return [row[:taps // 2] for row in coefficients(taps)]
+
+
+# ------------------------------------------------------- released design
+
+def released_kernel(x, taps):
     """Kaiser-windowed sinc of half-width taps/2."""
     half_width = taps / 2
     ratio = np.clip(x / half_width, -1.0, 1.0)
-    window = np.i0(BETA * np.sqrt(1.0 - ratio * ratio)) / np.i0(BETA)
+    window = np.i0(RELEASED_BETA * np.sqrt(1.0 - ratio * ratio)) / np.i0(RELEASED_BETA)
     window = np.where(np.abs(x) <= half_width, window, 0.0)
     return np.sinc(x) * window
 
 
-def fit_tap(tap, taps):
-    """Cubic in t = 2*mu - 1 fitted to one kernel segment, exact at mu = 0 and 1."""
-    mu = np.arange(FIT_POINTS) / FIT_POINTS
+def released_fit(tap, taps):
+    """Cubic in t fitted to one kernel segment, exact at mu = 0 and 1."""
+    mu = np.arange(RELEASED_FIT_POINTS) / RELEASED_FIT_POINTS
     t = 2.0 * mu - 1.0
     basis = np.vander(t, ORDERS, increasing=True)
-    target = kernel(tap - taps / 2 + 1 - mu, taps)
-
-    # fix the value at t = -1 (mu = 0) and t = +1 (mu = 1)
-    constraint = np.array([[(-1.0) ** m for m in range(ORDERS)],
-                           [1.0] * ORDERS])
-    value_at_zero = 1.0 if tap == taps // 2 - 1 else 0.0
-    value_at_one = 1.0 if tap == taps // 2 else 0.0
-    bound = np.array([value_at_zero, value_at_one])
-
-    # solve the equality-constrained least squares through its KKT system
+    target = released_kernel(tap - taps / 2 + 1 - mu, taps)
+    constraint = np.array([[(-1.0) ** m for m in range(ORDERS)], [1.0] * ORDERS])
+    bound = np.array([1.0 if tap == taps // 2 - 1 else 0.0, 1.0 if tap == taps // 2 else 0.0])
     system = np.zeros((ORDERS + 2, ORDERS + 2))
     system[:ORDERS, :ORDERS] = 2.0 * basis.T @ basis
     system[:ORDERS, ORDERS:] = constraint.T
@@ -48,37 +210,14 @@ def fit_tap(tap, taps):
     return np.linalg.solve(system, right)[:ORDERS]
 
 
-def real_table(taps):
-    """Unrounded polynomial coefficients, indexed [order][tap]."""
-    if taps not in SUPPORTED_TAPS:
-        raise ValueError(f"taps must be one of {SUPPORTED_TAPS}, not {taps}")
-    return np.array([fit_tap(tap, taps) for tap in range(taps)]).T
+def released_table(taps):
+    """Integer table of the earlier design, s14.12, value h / 4096."""
+    real = np.array([released_fit(tap, taps) for tap in range(taps)]).T
+    rounded = np.floor(real[:, :taps // 2] * (1 << RELEASED_FRACTION_BITS) + 0.5).astype(np.int64)
+    return full_from_half(rounded)
 
 
-def round_half_up(values):
-    return np.floor(np.asarray(values) * (1 << FRACTION_BITS) + 0.5).astype(np.int64)
-
-
-def coefficients(taps):
-    """Full s14.12 table: 4 lists (order m = 0..3) of taps integers."""
-    real = real_table(taps)
-    half = taps // 2
-
-    # Round the stored half only and mirror it, so that rounding can never
-    # break the symmetry that the pre-added pairs rely on.
-    rounded_half = round_half_up(real[:, :half])
-    table = []
-    for order in range(ORDERS):
-        sign = 1 if order % 2 == 0 else -1
-        row = [int(value) for value in rounded_half[order]]
-        row += [sign * value for value in reversed(row)]
-        table.append(row)
-    return table
-
-
-def half_table(taps):
-    return [row[:taps // 2] for row in coefficients(taps)]
-
+# --------------------------------------------------------------- checks
 
 def check_symmetry(table):
     """Even orders symmetric and odd orders antisymmetric about the centre."""
@@ -90,10 +229,10 @@ def check_symmetry(table):
                 raise AssertionError(f"T={taps} m={order} tap {tap} breaks the symmetry")
 
 
-def check_exactness(table):
+def check_exactness(table, fraction_bits=FRACTION_BITS):
     """Interpolated value at mu = 0 is d[T/2-1] alone, at mu = 1 d[T/2] alone."""
     taps = len(table[0])
-    unity = 1 << FRACTION_BITS
+    unity = 1 << fraction_bits
     for tap in range(taps):
         at_zero = sum(table[order][tap] * (-1) ** order for order in range(ORDERS))
         at_one = sum(table[order][tap] for order in range(ORDERS))
@@ -108,13 +247,15 @@ def check_range(table):
     for row in table:
         for value in row:
             if not -limit <= value < limit:
-                raise AssertionError(f"coefficient {value} does not fit s14.12")
+                raise AssertionError(f"coefficient {value} does not fit s{COEFFICIENT_BITS}.{FRACTION_BITS}")
 
 
-def sine_error(table, frequency=0.25, points=1024, phases=16):
-    """Worst error interpolating a unit sine at frequency (cycles per sample)."""
+def sine_error(table, frequency=0.25, points=1024, phases=16, fraction_bits=FRACTION_BITS):
+    """Worst error interpolating a unit sine at frequency (cycles per sample).
+
+    table holds integers of fraction_bits fraction bits (0 for real values)."""
     taps = len(table[0])
-    weights = np.array(table, dtype=float) / (1 << FRACTION_BITS)
+    weights = np.array(table, dtype=float) / (1 << fraction_bits)
     mu = np.arange(points) / points
     powers = np.vander(2.0 * mu - 1.0, ORDERS, increasing=True)
     tap_gain = powers @ weights
@@ -132,7 +273,7 @@ def output_peak(taps):
     scale = 1 << 15
     steps = np.arange(-scale, scale, dtype=np.int64)
 
-    # 4096 * 2**45 * P_i(t), exact for every t = k / 2**15
+    # 2**FRACTION_BITS * 2**45 * P_i(t), exact for every t = k / 2**15
     powers = np.stack([steps ** order * scale ** (ORDERS - 1 - order) for order in range(ORDERS)])
     gain = np.abs(table.T @ powers).sum(axis=0).max()
 
@@ -142,16 +283,36 @@ def output_peak(taps):
     return int(np.ceil((largest + 3.5 + 1.0) / 2.0))
 
 
+def error_rows():
+    """Worst error in dB at TABLE_FREQUENCIES: released four and six taps, and the new tables."""
+    rows = []
+    for taps in (4, 6):
+        table = released_table(taps)
+        rows.append((f"{taps} taps, released design (s14.12)",
+                     [20 * np.log10(sine_error(table, f, fraction_bits=RELEASED_FRACTION_BITS))
+                      for f in TABLE_FREQUENCIES]))
+    for taps in SUPPORTED_TAPS:
+        rows.append((f"{taps} taps, minimax design (s{COEFFICIENT_BITS}.{FRACTION_BITS})",
+                     [20 * np.log10(sine_error(coefficients(taps), f)) for f in TABLE_FREQUENCIES]))
+    return rows
+
+
+# --------------------------------------------------------------- output
+
 def package_text():
     lines = [
         "// Farrow coefficients, generated by model/farrow_design.py (do not edit)",
         "",
         "package farrow_coeffs_pkg;",
         "",
+        "  // value of a coefficient: h / 2**FRACTION_BITS",
+        f"  localparam int FRACTION_BITS = {FRACTION_BITS};",
+        f"  localparam int COEFFICIENT_BITS = {COEFFICIENT_BITS};",
+        "",
     ]
     for taps in SUPPORTED_TAPS:
         half = taps // 2
-        lines.append(f"  // half table for {taps} taps, [order][tap], s14.12")
+        lines.append(f"  // half table for {taps} taps, [order][tap], s{COEFFICIENT_BITS}.{FRACTION_BITS}")
         lines.append(f"  localparam int HALF_{taps} [{ORDERS}][{half}] = '{{")
         rows = half_table(taps)
         for order, row in enumerate(rows):
@@ -190,25 +351,41 @@ def package_text():
     return "\n".join(lines) + "\n"
 
 
-def main():
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--table", action="store_true", help="print the error table only")
+    parser.add_argument("--check", action="store_true",
+                        help="fail if rtl/farrow_coeffs_pkg.sv differs from what this writes")
+    arguments = parser.parse_args(argv)
+
+    if arguments.table:
+        heading = " | ".join(f"1/{round(1 / f)}" if f < 0.3 else "3/8" for f in TABLE_FREQUENCIES)
+        print(f"worst error (dB of the amplitude) at fs times: {heading}")
+        for label, values in error_rows():
+            print(f"{label}: " + " | ".join(f"{value:.1f}" for value in values))
+        return 0
+
     for taps in SUPPORTED_TAPS:
         table = coefficients(taps)
-        real = real_table(taps)
-        independent = round_half_up(real)
-        mirrored_same = bool(np.array_equal(independent, np.array(table)))
         check_range(table)
         check_symmetry(table)
         check_exactness(table)
-        print(f"T={taps}: symmetric, exact at mu = 0 and 1, "
-              f"plain rounding of the full table {'agrees' if mirrored_same else 'differs'}")
+        print(f"T={taps}: symmetric, exact at mu = 0 and 1, fits s{COEFFICIENT_BITS}.{FRACTION_BITS}")
         for order, row in enumerate(half_table(taps)):
             print(f"  m={order}: {row}")
-        print(f"  worst error, unit sine at 0.25 fs: {sine_error(table):.3e} "
-              f"(unrounded {sine_error(real * (1 << FRACTION_BITS)):.3e})")
-        print(f"  worst error, unit sine at 0.125 fs: {sine_error(table, 0.125):.3e}")
+        for frequency in TABLE_FREQUENCIES:
+            print(f"  worst error, unit sine at {frequency:.5f} fs: "
+                  f"{20 * np.log10(sine_error(table, frequency)):.1f} dB")
         print(f"  output peak: {output_peak(taps)} of 32767 (s16.14 steps)")
 
-    PACKAGE_PATH.write_text(package_text())
+    text = package_text()
+    if arguments.check:
+        if PACKAGE_PATH.read_text() != text:
+            print(f"{PACKAGE_PATH} differs from the generator's output")
+            return 1
+        print(f"{PACKAGE_PATH} matches the generator's output")
+        return 0
+    PACKAGE_PATH.write_text(text)
     print(f"wrote {PACKAGE_PATH}")
     return 0
 

@@ -328,7 +328,8 @@ def interpolate(windows, mu, table):
         for tap in range(half):
             pair = windows[:, tap] + sign * windows[:, taps - 1 - tap]
             accumulator += table[order][tap] * pair
-        branch.append(np.clip(vector_rnd(accumulator, 10), -(1 << 19), (1 << 19) - 1))
+        # products are in steps of 2**-(13 + FRACTION_BITS) of full scale, branches in 2**-15
+        branch.append(np.clip(vector_rnd(accumulator, farrow_design.FRACTION_BITS - 2), -(1 << 19), (1 << 19) - 1))
 
     value = branch[3]
     for order in (2, 1, 0):

@@ -12,8 +12,10 @@ module farrow_branch #(
 );
 
   localparam int HALF = TAPS / 2;
-  localparam int DIGITS = 14;
-  localparam int ACC_BITS = SUM_BITS + 10;
+  localparam int DIGITS = farrow_coeffs_pkg::COEFFICIENT_BITS;
+  // a product is in steps of 2**-(13 + FRACTION_BITS) of full scale, the sum in 2**-15
+  localparam int DROP = farrow_coeffs_pkg::FRACTION_BITS - 2;
+  localparam int ACC_BITS = SUM_BITS + DROP;
 
   // bits of a signed word that holds every value within +-bound
   function automatic int signed_bits(input longint bound);
@@ -92,14 +94,14 @@ module farrow_branch #(
 
   // sum the products and round to s.15
   always_comb begin
-    total = ACC_BITS'(512);
+    total = ACC_BITS'(1) <<< (DROP - 1);
     for (int i = 0; i < HALF; i++) begin
       total = total + product_wide[i];
     end
   end
 
   always_ff @(posedge clk_sum) begin
-    sum <= SUM_BITS'(total >>> 10);
+    sum <= SUM_BITS'(total >>> DROP);
   end
 
 endmodule

@@ -2,28 +2,32 @@
 
 package farrow_coeffs_pkg;
 
-  // half table for 4 taps, [order][tap], s14.12
+  // value of a coefficient: h / 2**FRACTION_BITS
+  localparam int FRACTION_BITS = 13;
+  localparam int COEFFICIENT_BITS = 14;
+
+  // half table for 4 taps, [order][tap], s14.13
   localparam int HALF_4 [4][2] = '{
-    '{  -216,   2275},
-    '{   293,  -2870},
-    '{   216,   -227},
-    '{  -293,    822}
+    '{  -512,   4608},
+    '{   170,  -4607},
+    '{   512,   -512},
+    '{  -170,    511}
   };
 
-  // half table for 6 taps, [order][tap], s14.12
+  // half table for 6 taps, [order][tap], s14.13
   localparam int HALF_6 [4][3] = '{
-    '{    80,   -481,   2449},
-    '{   -87,    345,  -2729},
-    '{   -80,    481,   -401},
-    '{    87,   -345,    681}
+    '{   199,  -1108,   5005},
+    '{   -38,    362,  -4992},
+    '{  -199,   1108,   -909},
+    '{    38,   -362,    896}
   };
 
-  // half table for 8 taps, [order][tap], s14.12
+  // half table for 8 taps, [order][tap], s14.13
   localparam int HALF_8 [4][4] = '{
-    '{   -43,    197,   -622,   2514},
-    '{    40,   -117,    334,  -2672},
-    '{    43,   -197,    622,   -466},
-    '{   -40,    117,   -334,    624}
+    '{   -77,    400,  -1250,   5023},
+    '{     1,    -34,    326,  -4911},
+    '{    77,   -400,   1250,   -927},
+    '{    -1,     34,   -326,    815}
   };
 
   // pick the table entry for a tap count
@@ -39,9 +43,9 @@ package farrow_coeffs_pkg;
   // bound on the output magnitude in s16.14 steps, rounding included
   function automatic int output_peak(input int taps);
     case (taps)
-      4: return 19931;
-      6: return 24083;
-      8: return 27011;
+      4: return 20483;
+      6: return 25251;
+      8: return 27003;
       default: return 0;
     endcase
   endfunction

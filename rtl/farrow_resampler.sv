@@ -31,7 +31,8 @@ module farrow_resampler #(
     return bits;
   endfunction
 
-  // largest branch output, 16 times the sum of the coefficient magnitudes
+  // largest branch output in s.15 steps: a pair reaches 2**14 sample steps,
+  // so the bound is the sum of the coefficient magnitudes times 2**(16 - FRACTION_BITS)
   function automatic longint branch_bound(input logic [1:0] order);
     longint total = 0;
     int coeff;
@@ -41,7 +42,7 @@ module farrow_resampler #(
       magnitude = coeff < 0 ? -coeff : coeff;
       total += longint'(magnitude);
     end
-    return 16 * total;
+    return total <<< (16 - farrow_coeffs_pkg::FRACTION_BITS);
   endfunction
 
   // Word sizes follow from the table. A Horner step can't grow a word by

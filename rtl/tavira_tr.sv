@@ -1,7 +1,7 @@
 // Tavira-TR top level
 
 module tavira_tr #(
-  parameter int FARROW_TAPS = 4,
+  parameter int FARROW_TAPS = 6,
   parameter int SCAN_CHAINS = 11
 ) (
   // AFE samples, west

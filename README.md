@@ -89,7 +89,7 @@ listed below.
 
 You need the sky130A PDK (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`),
 KLayout, the tools listed in [tools/README.rst](tools/README.rst), Python 3
-with NumPy and pytest, Verilator, and the sign-off command `signoff`, which
+with NumPy, SciPy and pytest, Verilator, and the sign-off command `signoff`, which
 judges every target above. How each tool serves each step is given in
 [tools/README.rst](tools/README.rst).
 
