@@ -270,6 +270,7 @@ ci:
 # Reference model tests and the vectors read back against the model
 ci-model:
 	python3 -m pytest -q model/test_model.py
+	python3 model/farrow_design.py --check
 	python3 tests/cases/generate.py --check
 
 ci-signoff:
