@@ -481,14 +481,17 @@ hold at both corners at once: ``ss_100C_1v60`` with the maximum RC of the
 platform's table and ``ff_n40C_1v95`` with the minimum. Repair keeps 0.1 ns
 of setup and of hold slack in hand, and a fifth of each slew and load limit.
 
-The functional constraints hold ``scan_en`` low by case analysis. Repair
-then takes its nets as constant, without wire load, and leaves the tree
-that placement built. ``flow/scan_enable_repair.tcl`` frees the port for a
-repair of its own, with a fanout bound of 50, and holds it low again. It
-runs after the tree and again on the global routes. Without it, run R1 had
-526 pins of the ``scan_en`` tree over the 0.5 ns slew limit at the slow
+The constraints hold ``scan_en`` and ``scan_mode`` by case analysis in
+every mode. Repair then takes their nets as constant, without slew or wire
+load, and leaves the trees that placement built, while sign-off still
+limits their slew. ``flow/scan_enable_repair.tcl`` frees both ports for a
+repair of their own, with a fanout bound of 50, and holds them low again.
+It runs after the tree and again on the global routes. Without it, run R1
+had 526 pins of the ``scan_en`` tree over the 0.5 ns slew limit at the slow
 corner. In run R4 the tree has 701 nets and no net drives more than 37
-pins.
+pins. Up to layout R9 only ``scan_en`` was freed. Layout R10 then left a
+branch of the ``scan_mode`` tree, an ``inv_6`` driving 1.4 mm of wire
+(0.17 pF), at 0.595 ns on three pins at the slow corner.
 
 The shift paths need no mode of their own in the flow. The hold checks from
 ``Q`` to the next flop's ``SCD`` are timed in the functional mode too, and
