@@ -313,8 +313,10 @@ def tone_path(words, path=None):
     return output, path.loads[first_load:]
 
 
-def interpolate(windows, mu, table):
-    """Farrow output for each row of windows (d[0] newest) and its phase mu."""
+def interpolate(windows, mu, table, fraction_bits=farrow_design.FRACTION_BITS):
+    """Farrow output for each row of windows (d[0] newest) and its phase mu.
+
+    table holds integers with fraction_bits fraction bits."""
     windows = np.asarray(windows, dtype=np.int64).reshape(-1, len(table[0]))
     mu = np.asarray(mu, dtype=np.int64).reshape(-1)
     taps = windows.shape[1]
@@ -328,8 +330,8 @@ def interpolate(windows, mu, table):
         for tap in range(half):
             pair = windows[:, tap] + sign * windows[:, taps - 1 - tap]
             accumulator += table[order][tap] * pair
-        # products are in steps of 2**-(13 + FRACTION_BITS) of full scale, branches in 2**-15
-        branch.append(np.clip(vector_rnd(accumulator, farrow_design.FRACTION_BITS - 2), -(1 << 19), (1 << 19) - 1))
+        # products are in steps of 2**-(13 + fraction_bits) of full scale, branches in 2**-15
+        branch.append(np.clip(vector_rnd(accumulator, fraction_bits - 2), -(1 << 19), (1 << 19) - 1))
 
     value = branch[3]
     for order in (2, 1, 0):
@@ -344,9 +346,12 @@ def vector_rnd(value, shift):
 class Resampler:
     """Farrow resampler and NCO, one output at a time in order"""
 
-    def __init__(self, taps=6):
+    def __init__(self, taps=6, table=None, fraction_bits=farrow_design.FRACTION_BITS):
         self.taps = taps
-        self.table = farrow_design.coefficients(taps)
+        self.table = table if table is not None else farrow_design.coefficients(taps)
+        self.fraction_bits = fraction_bits
+        if len(self.table[0]) != taps:
+            raise ValueError(f"table has {len(self.table[0])} taps, not {taps}")
         self.mu = 0
         self.rate = 0
         self.jump = 0
@@ -401,7 +406,7 @@ class Resampler:
         ends = np.array(rows, dtype=np.int64)
         offsets = np.arange(self.taps, dtype=np.int64)
         windows = history[ends[:, None] - 1 - offsets[None, :]]
-        return [int(value) for value in interpolate(windows, phases, self.table)]
+        return [int(value) for value in interpolate(windows, phases, self.table, self.fraction_bits)]
 
 
 def sample_path(samples, loads=(), taps=6, resampler=None):
