@@ -283,17 +283,28 @@ def output_peak(taps):
     return int(np.ceil((largest + 3.5 + 1.0) / 2.0))
 
 
+def band_worst(table, fraction_bits=FRACTION_BITS):
+    """Worst error over 0 to BAND_EDGE and the frequency where it lies."""
+    grid = np.linspace(0.0, BAND_EDGE, 121)
+    errors = [sine_error(table, f, fraction_bits=fraction_bits) for f in grid]
+    worst = int(np.argmax(errors))
+    return 20 * np.log10(errors[worst]), grid[worst]
+
+
 def error_rows():
-    """Worst error in dB at TABLE_FREQUENCIES: released four and six taps, and the new tables."""
+    """Worst error in dB at TABLE_FREQUENCIES and over the band: released four and six taps, and the new tables."""
     rows = []
     for taps in (4, 6):
         table = released_table(taps)
         rows.append((f"{taps} taps, released design (s14.12)",
                      [20 * np.log10(sine_error(table, f, fraction_bits=RELEASED_FRACTION_BITS))
-                      for f in TABLE_FREQUENCIES]))
+                      for f in TABLE_FREQUENCIES],
+                     band_worst(table, RELEASED_FRACTION_BITS)))
     for taps in SUPPORTED_TAPS:
+        table = coefficients(taps)
         rows.append((f"{taps} taps, minimax design (s{COEFFICIENT_BITS}.{FRACTION_BITS})",
-                     [20 * np.log10(sine_error(coefficients(taps), f)) for f in TABLE_FREQUENCIES]))
+                     [20 * np.log10(sine_error(table, f)) for f in TABLE_FREQUENCIES],
+                     band_worst(table)))
     return rows
 
 
@@ -360,9 +371,10 @@ def main(argv=None):
 
     if arguments.table:
         heading = " | ".join(f"1/{round(1 / f)}" if f < 0.3 else "3/8" for f in TABLE_FREQUENCIES)
-        print(f"worst error (dB of the amplitude) at fs times: {heading}")
-        for label, values in error_rows():
-            print(f"{label}: " + " | ".join(f"{value:.1f}" for value in values))
+        print(f"worst error (dB of the amplitude) at fs times: {heading} | worst from 0 to {BAND_EDGE} fs")
+        for label, values, (worst, frequency) in error_rows():
+            print(f"{label}: " + " | ".join(f"{value:.1f}" for value in values)
+                  + f" | {worst:.1f} at {frequency:.4g} fs")
         return 0
 
     for taps in SUPPORTED_TAPS:
