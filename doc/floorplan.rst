@@ -13,8 +13,11 @@ The figures below come from placement run P3, on the RTL of commit fe586ec:
 41,851 cells after synthesis (41,253 without buffers and ties), 5,681
 flops and 70 clock gates. The routed runs from R1 on, with ``FARROW_TAPS``
 of 4 and eleven chains, have 43,304 cells (42,533 without buffers and ties)
-and 5,550 flops, and the same outline, macro places and pin stretches. The
-steps after placement are described in *Tavira-TR implementation*.
+and 5,550 flops, and the same outline, macro places and pin stretches.
+Release 1.0 has four taps, like every routed run. The RTL after it has six
+(*Tavira-TR specification*, section Farrow resampler), which run S1
+counted at 214 cells more after synthesis. The steps after placement are
+described in *Tavira-TR implementation*.
 
 Running the flow
 ----------------

@@ -63,7 +63,6 @@ saturation act on each part separately.
    * - Phase of an update
      - s19, unit 2**-18 turn
      - reaches +-138,265, beyond half a turn, and is not wrapped
-     -
    * - Delay jump p, drift estimate delta
      - s32, unit 2**-32 sample
      -
@@ -191,11 +190,16 @@ and ``d[T/2]``: with fractional delay mu it estimates the input at
 ``T/2 - 1 + mu`` samples before the newest, so a larger mu is a later
 sample of the past, that is a longer delay.
 
-The design uses T = 4, the value whose synthesized size lies nearest the
-block's 37,000-cell estimate (run S1 in ``runs/``). Its worst interpolation
-error, relative to the amplitude, is -55 dB for a sine at one sixteenth of
-the sample rate and -38 dB at one eighth. T = 6 would give -53 dB and
--67 dB.
+The design uses T = 6. Run S1 in ``runs/`` synthesized the block with 4, 6
+and 8 taps, and six taps came to 43,518 cells against 43,304 for four. The
+difference of 0.5% is smaller than the 3 to 4% by which the run's two
+synthesis calls differed at one tap count. Four taps were first chosen
+because their count lay nearest the block's 37,000-cell estimate. The
+planned size has since been corrected to the measured one (about 43,300
+cells), so that rule no longer decides, and 0.5% of the cells does not pay
+for the error that four taps leave (section Coefficients). Run S1 used the
+released coefficients, and ``runs/`` holds no synthesis of the present table
+yet.
 
 The Horner variable is the centred delay ``t = 2*mu - 1`` in s16.15, which
 is the top 16 bits of the NCO phase with the MSB inverted. The four branch
@@ -205,36 +209,227 @@ outputs and the result are:
 
    for m in 0..3:
        acc   = sum over i < T/2 of h[m][i] * (d[i] + (-1)**m * d[T-1-i])
-       c[m]  = sat(rnd(acc, 10), 20)                  s20.15
+       c[m]  = sat(rnd(acc, 11), 20)                  s20.15
    v = c[3]
    for m in 2, 1, 0:
        v = sat(c[m] + rnd(v * t, 15), 20)             s20.15
    y = sat(rnd(v, 1), 16)                             s16.14
 
+.. list-table:: Interpolator words
+   :header-rows: 1
+
+   * - Word
+     - Format
+     - Reason
+   * - Coefficient ``h[m][i]``
+     - s14.13
+     - Every coefficient of the three tables lies within +-0.62, so 13 of
+       the 14 bits can be fraction bits.
+   * - Product sum ``acc``
+     - 26 fraction bits
+     - An s15.13 sample pair times an s14.13 coefficient. ``rnd(acc, 11)``
+       brings it to 15 fraction bits.
+   * - Branch output ``c[m]``, Horner word ``v``
+     - s20.15
+     - One fraction bit more than the output, so each rounding inside the
+       interpolator is at most a quarter of the output's step. For every
+       table the words stay below 3.9 (the sum of the branch bounds), well
+       inside the range of +-16.
+   * - Output ``y``
+     - s16.14
+     - The FFT's sample format. Its range of +-2 holds the peak gain.
+
 With the tables below the three saturations can never act (the peak gain
-is 1.22, 1.47 and 1.65 for 4, 6 and 8 taps), so the RTL sizes each word from
+is 1.25, 1.54 and 1.65 for 4, 6 and 8 taps), so the RTL sizes each word from
 the table and leaves them out, and elaboration stops if a table could ever
 need one.
 
-The coefficients ``h[m][i]`` are s14.12 integers (value ``h/4096``). Even
-branches are symmetric and odd ones antisymmetric, so each branch pre-adds
-(or pre-subtracts) the T/2 pairs and multiplies by T/2 fixed coefficients.
-The constant products are built from shifts and adds, or by the
-distributed-arithmetic partial-sum construction of Hwang and Han, *Design
-of DCT/IDCT Core Processor using Module Generator Technique*, section III.
+Even branches are symmetric and odd ones antisymmetric, so each branch
+pre-adds (or pre-subtracts) the T/2 pairs and multiplies by T/2 fixed
+coefficients. The constant products are built from shifts and adds, or by
+the distributed-arithmetic partial-sum construction of Hwang and Han,
+*Design of DCT/IDCT Core Processor using Module Generator Technique*,
+section III.
 
 Coefficients
 ~~~~~~~~~~~~
 
-The kernel is a Kaiser-windowed sinc (beta 5.0, half-width T/2). For each
-tap i the kernel segment ``k(i - T/2 + 1 - mu)`` is fitted, over mu in
-[0, 1) at 4,096 points, by a cubic in t by least squares, with two
-constraints that keep the interpolator exact at the sample instants: the
-segment's value at mu = 0 is 1 for i = T/2 - 1 and 0 otherwise, and at
-mu = 1 is 1 for i = T/2 and 0 otherwise. The polynomial coefficients are
-then rounded to s14.12. The symmetric half of the table (taps 0 to T/2-1)
-is what the RTL stores. The generator ``model/farrow_design.py`` writes
-``rtl/farrow_coeffs_pkg.sv`` and the model reads the same function.
+The branch coefficients are designed for the interpolation error itself. A
+linear program (SciPy's ``linprog`` with the HiGHS solver) minimizes the
+worst complex error of the interpolator over frequencies from 0 to 0.3 fs
+and delays mu from 0 to 1, on a grid of 120 frequencies by 33 delays. It
+holds these equality constraints:
+
+* Even branches are symmetric and odd ones antisymmetric.
+* The interpolator is exact at mu = 0 and mu = 1, where it returns
+  ``d[T/2-1]`` and ``d[T/2]``.
+* Every polynomial input of degree 3 or less is interpolated exactly, so
+  the error falls with the fourth power of frequency toward DC.
+
+These constraints leave two degrees of freedom for six taps and four for
+eight. For four taps they leave none, and the four-tap table is the cubic
+Lagrange interpolator.
+
+The band ends at 0.3 fs (tone 1,229 of 2,048). A band to 3/8 fs
+(``BAND_EDGE = 0.375`` in the generator) gives -83, -59, -36, -20 and
+-19 dB at the frequencies of the table below. That is 7 dB better at
+3/8 fs, for 14 dB lost at fs/4 and 7 dB lost at fs/8.
+
+The coefficients are rounded to s14.13 (value ``h/8192``). Orders 0 and 1
+of the half table are each rounded down or up, and every combination is
+tried (64 for six taps). Orders 2 and 3 follow from the exactness at
+mu = 0 and 1, so the rounded table keeps both that exactness and the
+symmetry. The combination kept is the one with the smallest worst ratio of
+rounded to unrounded error, over 24 frequencies of the band. The six-tap
+table kept has branch sums of exactly 8192, 0, 0 and 0, so a constant
+input passes unchanged at every delay. Exactness for quadratic and cubic
+inputs holds before the rounding only.
+
+The rounding floor of the six-tap table is -91.3 dB at fs/32, below the
+half step of the 14-bit input (-84 dB of full scale). The same search at
+s14.12 (``round_table(real_table(6), 12)``) reaches -88.8 dB. Rounding
+orders 0 and 1 to the nearest s14.12 value instead would leave about
+-67 dB, because the order-0 branch then sums to 4094 instead of 4096. The
+thirteenth fraction bit costs one bit in each branch product and sum.
+
+The generator ``model/farrow_design.py`` writes ``rtl/farrow_coeffs_pkg.sv``,
+which holds the symmetric half of each table (taps 0 to T/2-1) for 4, 6
+and 8 taps, and the model reads the same function. It keeps the released
+design as ``released_table()`` for comparison. That design fitted a cubic
+to each segment of a Kaiser-windowed sinc (beta 5.0, half-width T/2),
+exact at mu = 0 and 1, and rounded it to s14.12.
+
+The table gives the worst error over mu and the phase of a unit sine,
+relative to its amplitude, as printed by
+``python3 model/farrow_design.py --table``.
+
+.. list-table:: Worst interpolation error (dB)
+   :header-rows: 1
+
+   * - Design
+     - fs/32
+     - fs/16
+     - fs/8
+     - fs/4
+     - 3 fs/8
+     - 0 to 0.3 fs
+   * - 4 taps, released (s14.12)
+     - -46.9
+     - -54.9
+     - -37.0
+     - -17.1
+     - -6.4
+     - -12.2
+   * - 6 taps, released coefficients (s14.12)
+     - -57.2
+     - -53.5
+     - -68.3
+     - -35.9
+     - -10.8
+     - -22.6
+   * - 6 taps, minimax (s14.13)
+     - -91.3
+     - -65.9
+     - -43.4
+     - -33.6
+     - -12.5
+     - -31.8
+
+Six taps are better than the released four taps at every frequency. At
+fs/8 and fs/4 the new six-tap table is worse than the released six-tap
+coefficients, because the design minimizes the worst error over the band,
+not the error at single frequencies. The released six-tap table reaches
+-22.6 dB at 0.3 fs, while the new one stays below -31.8 dB over the whole
+band (its worst point is at 0.22 fs). The released table's -68.3 dB at
+fs/8 lies in a null of its ripple, as the next paragraph shows.
+
+The kernel, not the cubic fit or the rounding, set the released figures.
+Sampling ``released_kernel()`` at the exact offsets, without the fit and the
+rounding, gives -57.1, -53.5, -61.0, -36.5 and -10.7 dB for six taps at the
+five frequencies of the table. That is within 1 dB of the released table
+except at fs/8, where the fit and the rounding deepen a null. A window only
+six samples long makes the kernel's response ripple across the band, and for
+beta 5.0 the error peaks near fs/16 and has a null near fs/8. That is why
+the released six-tap table looked worse than four taps at fs/16 and far
+better at fs/8. The released four-tap table's branches sum to 4118, 0, -22
+and 0 (of 4096), so its gain for a constant input is
+``1 + 22/4096 * (1 - t**2)``, from 1.0 at the sample instants to 1.0054
+midway. That sets a flat floor near -45 dB, which gives its -46.9 dB at
+fs/32. The released six-tap table's branches sum to exactly 4096, 0, 0
+and 0.
+
+The bit-exact datapath adds little to the design figures. For six taps
+``python3 -m pytest -q -s model/test_model.py -k farrow`` prints -65.6 dB
+at fs/16 and -44.2 dB at fs/8 for a sine of amplitude 0.9 through the
+model's resampler, against -65.9 and -43.4 dB for the design.
+
+Error on the line
+~~~~~~~~~~~~~~~~~
+
+You can measure what the interpolator leaves on a line with
+``python3 model/line_error.py``. It runs the line of the closed-loop model
+test through the bit-exact model. That line has 240 tones from 32 to 510
+in steps of 2 (up to 0.125 fs), 16-QAM at an RMS of 0.15 of full scale,
+and 14-bit AFE samples with a sampling-clock offset of +10 or -20 ppm. The
+loop is closed through the tone path with step 1 and gains 4 and 15. The
+run lasts 80 symbols and measures the last 40, after the loop has settled.
+
+For each tone, the FFT values ``R[m]`` of the measured symbols,
+counter-rotated by the phase that the tone path applies to that symbol,
+are fitted by one complex gain ``g`` against the sent points ``X[m]`` by
+least squares. The error of the tone, summed over the measured symbols, is
+
+.. code-block:: text
+
+   e = 10 * log10(sum |R[m] - g*X[m]|**2 / sum |g*X[m]|**2)      dB
+
+This is the error relative to the tone's RMS amplitude after an ideal
+one-tap equalizer. The table gives the worst tone and the median over the
+240 tones.
+
+.. list-table:: Per-tone error on the line (dB), seed 1
+   :header-rows: 1
+
+   * - Design
+     - Offset
+     - Worst (tone)
+     - Median
+     - Exact values, worst
+     - Exact values, median
+   * - 4 taps, released (s14.12)
+     - +10 ppm
+     - -42.7 (510)
+     - -55.1
+     - -52.1
+     - -57.9
+   * - 4 taps, released (s14.12)
+     - -20 ppm
+     - -43.5 (510)
+     - -56.6
+     - -63.0
+     - -68.8
+   * - 6 taps, minimax (s14.13)
+     - +10 ppm
+     - -52.6 (510)
+     - -62.8
+     - -71.1
+     - -76.8
+   * - 6 taps, minimax (s14.13)
+     - -20 ppm
+     - -53.2 (508)
+     - -68.2
+     - -70.4
+     - -76.1
+
+Six taps lower the worst tone by about 10 dB and the median by 8 to 12 dB.
+The last two columns apply the same fit to the exact line values at the
+resampler's own output instants. They leave out the interpolation error
+and keep the timing wander of the loop. With four taps these are 7 to
+19 dB worse, because the loop follows the interpolator's delay error as mu
+moves. Other random points (``--seed 2`` and ``--seed 3``) move the
+figures by about 2 dB at most. The test line stops at 0.125 fs, so for
+higher tones only the table of the previous section gives the gain of six
+taps.
 
 NCO and sample flow
 ~~~~~~~~~~~~~~~~~~~
