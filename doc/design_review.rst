@@ -125,3 +125,48 @@ flops. Taps add about 0.06 mm2 and are counted in the starting utilization.
        rotation, before the stored coefficient, and the LMS update uses
        the rotated tone.
      - Model test of a returning tone; ``absent`` run against the model.
+
+Changes after release 1.0
+-------------------------
+
+The review of release 1.0 found two faults in the Farrow resampler. Both
+are fixed by one RTL change after the release: ``FARROW_TAPS`` goes from 4
+to 6, and a new coefficient package (s14.13) replaces the released tables.
+The specification gives the design and its figures (*Tavira-TR
+specification*, section Farrow resampler).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A1
+     - Four taps were chosen as the count nearest the 37,000-cell
+       estimate, but six taps add only 214 cells (0.5%, run S1), less than
+       the 3 to 4% by which the run's two synthesis calls differed. For
+       that saving a sine at fs/8 leaves -37.0 dB against -43.4 dB, and
+       the worst error from 0 to 0.3 fs is -12.2 dB against -31.8 dB.
+     - medium
+     - ``FARROW_TAPS`` is 6. The planned size is now the measured one, so
+       the nearest-estimate rule no longer decides.
+     - ``farrow_design.py --table``; ``line_error.py``, worst tone -52.6
+       against -42.7 dB at +10 ppm; vectors generated for six taps, read
+       back by ``generate.py --check``, and the bench's ``resample`` and
+       ``extremes`` runs against them.
+   * - A2
+     - The released six-tap figures come from the coefficient design, not
+       the tap count. The Kaiser-windowed sinc kernel ripples across the
+       band, so six taps leave -53.5 dB at fs/16, worse than four taps,
+       and -22.6 dB at 0.3 fs, while a null gives -68.3 dB at fs/8.
+     - medium
+     - Minimax coefficients from a linear program over 0 to 0.3 fs, with
+       symmetry, exactness at mu = 0 and 1 and exact cubic inputs before
+       rounding, rounded by search to s14.13. The branch sum drops 11 bits
+       to s.15.
+     - ``farrow_design.py --check`` and ``--table``; the model's sine test
+       through the bit-exact resampler at 4, 6 and 8 taps (-65.6 dB at
+       fs/16 for six taps).
