@@ -22,8 +22,8 @@ import sys
 import numpy as np
 from scipy.optimize import linprog
 
-FRACTION_BITS = 13
-COEFFICIENT_BITS = 14
+FRACTION_BITS = 10
+COEFFICIENT_BITS = 12
 ORDERS = 4
 SUPPORTED_TAPS = (4, 6, 8)
 
@@ -40,6 +40,13 @@ RELEASED_FIT_POINTS = 4096
 RELEASED_FRACTION_BITS = 12
 
 TABLE_FREQUENCIES = (1 / 32, 1 / 16, 1 / 8, 1 / 4, 3 / 8)
+
+# word width study: the rounded table must keep the band's worst error within
+# this much of the unrounded design, and the error at and below fs/32 under
+# the rounding error of the 14-bit input (2**-14 of full scale)
+WIDTH_TOLERANCE_DB = 0.5
+INPUT_FLOOR_DB = 20 * np.log10(2.0 ** -14)
+WIDTHS_TRIED = range(8, 14)
 
 PACKAGE_PATH = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "farrow_coeffs_pkg.sv"
 
@@ -291,6 +298,26 @@ def band_worst(table, fraction_bits=FRACTION_BITS):
     return 20 * np.log10(errors[worst]), grid[worst]
 
 
+def low_worst(table, fraction_bits=FRACTION_BITS):
+    """Worst error at and below fs/32."""
+    grid = np.geomspace(1.0 / 512, 1.0 / 32, 9)
+    return 20 * np.log10(max(sine_error(table, f, fraction_bits=fraction_bits) for f in grid))
+
+
+def width_rows(taps=6):
+    """Band and low-frequency worst error of the table rounded to each width tried."""
+    real = real_table(taps)
+    reference, _ = band_worst(real, fraction_bits=0)
+    rows = []
+    for fraction_bits in WIDTHS_TRIED:
+        table = round_table(real, fraction_bits)
+        band, _ = band_worst(table, fraction_bits)
+        low = low_worst(table, fraction_bits)
+        fits = band <= reference + WIDTH_TOLERANCE_DB and low <= INPUT_FLOOR_DB
+        rows.append((fraction_bits, band, low, fits))
+    return reference, rows
+
+
 def error_rows():
     """Worst error in dB at TABLE_FREQUENCIES and over the band: released four and six taps, and the new tables."""
     rows = []
@@ -365,9 +392,21 @@ def package_text():
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--table", action="store_true", help="print the error table only")
+    parser.add_argument("--widths", action="store_true", help="print the coefficient width study only")
     parser.add_argument("--check", action="store_true",
                         help="fail if rtl/farrow_coeffs_pkg.sv differs from what this writes")
     arguments = parser.parse_args(argv)
+
+    if arguments.widths:
+        reference, rows = width_rows()
+        print(f"six taps, worst error from 0 to {BAND_EDGE} fs unrounded: {reference:.1f} dB; "
+              f"a width fits within {WIDTH_TOLERANCE_DB} dB of it and under {INPUT_FLOOR_DB:.1f} dB at and below fs/32")
+        for fraction_bits, band, low, fits in rows:
+            print(f"s{fraction_bits + 2}.{fraction_bits}: band {band:.1f} dB, at and below fs/32 {low:.1f} dB, "
+                  f"{'fits' if fits else 'does not fit'}")
+        narrowest = min(bits for bits, _, _, fits in rows if fits)
+        print(f"narrowest that fits: s{narrowest + 2}.{narrowest}; the package uses s{COEFFICIENT_BITS}.{FRACTION_BITS}")
+        return 0
 
     if arguments.table:
         heading = " | ".join(f"1/{round(1 / f)}" if f < 0.3 else "3/8" for f in TABLE_FREQUENCIES)

@@ -3,31 +3,31 @@
 package farrow_coeffs_pkg;
 
   // value of a coefficient: h / 2**FRACTION_BITS
-  localparam int FRACTION_BITS = 13;
-  localparam int COEFFICIENT_BITS = 14;
+  localparam int FRACTION_BITS = 10;
+  localparam int COEFFICIENT_BITS = 12;
 
-  // half table for 4 taps, [order][tap], s14.13
+  // half table for 4 taps, [order][tap], s12.10
   localparam int HALF_4 [4][2] = '{
-    '{  -512,   4608},
-    '{   170,  -4607},
-    '{   512,   -512},
-    '{  -170,    511}
+    '{   -64,    576},
+    '{    21,   -575},
+    '{    64,    -64},
+    '{   -21,     63}
   };
 
-  // half table for 6 taps, [order][tap], s14.13
+  // half table for 6 taps, [order][tap], s12.10
   localparam int HALF_6 [4][3] = '{
-    '{   199,  -1108,   5005},
-    '{   -38,    362,  -4992},
-    '{  -199,   1108,   -909},
-    '{    38,   -362,    896}
+    '{    25,   -139,    626},
+    '{    -5,     46,   -625},
+    '{   -25,    139,   -114},
+    '{     5,    -46,    113}
   };
 
-  // half table for 8 taps, [order][tap], s14.13
+  // half table for 8 taps, [order][tap], s12.10
   localparam int HALF_8 [4][4] = '{
-    '{   -77,    400,  -1250,   5023},
-    '{     1,    -34,    326,  -4911},
-    '{    77,   -400,   1250,   -927},
-    '{    -1,     34,   -326,    815}
+    '{    -9,     49,   -156,    628},
+    '{     1,     -5,     40,   -614},
+    '{     9,    -49,    156,   -116},
+    '{    -1,      5,    -40,    102}
   };
 
   // pick the table entry for a tap count
@@ -44,8 +44,8 @@ package farrow_coeffs_pkg;
   function automatic int output_peak(input int taps);
     case (taps)
       4: return 20483;
-      6: return 25251;
-      8: return 27003;
+      6: return 25283;
+      8: return 26947;
       default: return 0;
     endcase
   endfunction
