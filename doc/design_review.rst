@@ -129,9 +129,14 @@ flops. Taps add about 0.06 mm2 and are counted in the starting utilization.
 Changes after release 1.0
 -------------------------
 
+The RTL was frozen for release 1.0 at commit fe09f2b, on the RTL of commit
+73e5649, and release 1.0 (commit 30bf9e7) was built from it. The change
+below is the first to the RTL after that freeze, and release 1.1 is built
+from it.
+
 The review of release 1.0 found two faults in the Farrow resampler. Both
 are fixed by one RTL change after the release: ``FARROW_TAPS`` goes from 4
-to 6, and a new coefficient package (s14.13) replaces the released tables.
+to 6, and a new coefficient package (s12.10) replaces the released tables.
 The specification gives the design and its figures (*Tavira-TR
 specification*, section Farrow resampler).
 
@@ -148,12 +153,12 @@ specification*, section Farrow resampler).
      - Four taps were chosen as the count nearest the 37,000-cell
        estimate, but six taps add only 214 cells (0.5%, run S1), less than
        the 3 to 4% by which the run's two synthesis calls differed. For
-       that saving a sine at fs/8 leaves -37.0 dB against -43.4 dB, and
-       the worst error from 0 to 0.3 fs is -12.2 dB against -31.8 dB.
+       that saving a sine at fs/8 leaves -37.0 dB against -43.1 dB, and
+       the worst error from 0 to 0.3 fs is -12.2 dB against -31.6 dB.
      - medium
      - ``FARROW_TAPS`` is 6. The planned size is now the measured one, so
        the nearest-estimate rule no longer decides.
-     - ``farrow_design.py --table``; ``line_error.py``, worst tone -52.6
+     - ``farrow_design.py --table``; ``line_error.py``, worst tone -52.2
        against -42.7 dB at +10 ppm; vectors generated for six taps, read
        back by ``generate.py --check``, and the bench's ``resample`` and
        ``extremes`` runs against them.
@@ -165,8 +170,8 @@ specification*, section Farrow resampler).
      - medium
      - Minimax coefficients from a linear program over 0 to 0.3 fs, with
        symmetry, exactness at mu = 0 and 1 and exact cubic inputs before
-       rounding, rounded by search to s14.13. The branch sum drops 11 bits
-       to s.15.
+       rounding, rounded by search to s12.10, the narrowest width that
+       keeps the designed error. The branch sum drops 8 bits to s.15.
      - ``farrow_design.py --check`` and ``--table``; the model's sine test
-       through the bit-exact resampler at 4, 6 and 8 taps (-65.6 dB at
+       through the bit-exact resampler at 4, 6 and 8 taps (-65.5 dB at
        fs/16 for six taps).

@@ -209,7 +209,7 @@ outputs and the result are:
 
    for m in 0..3:
        acc   = sum over i < T/2 of h[m][i] * (d[i] + (-1)**m * d[T-1-i])
-       c[m]  = sat(rnd(acc, 11), 20)                  s20.15
+       c[m]  = sat(rnd(acc, 8), 20)                   s20.15
    v = c[3]
    for m in 2, 1, 0:
        v = sat(c[m] + rnd(v * t, 15), 20)             s20.15
@@ -222,12 +222,13 @@ outputs and the result are:
      - Format
      - Reason
    * - Coefficient ``h[m][i]``
-     - s14.13
-     - Every coefficient of the three tables lies within +-0.62, so 13 of
-       the 14 bits can be fraction bits.
+     - s12.10
+     - The narrowest width that keeps the designed error (section
+       Coefficients). Every coefficient of the three tables lies within
+       +-0.62, so 10 of the 12 bits can be fraction bits.
    * - Product sum ``acc``
-     - 26 fraction bits
-     - An s15.13 sample pair times an s14.13 coefficient. ``rnd(acc, 11)``
+     - 23 fraction bits
+     - An s15.13 sample pair times an s12.10 coefficient. ``rnd(acc, 8)``
        brings it to 15 fraction bits.
    * - Branch output ``c[m]``, Horner word ``v``
      - s20.15
@@ -240,7 +241,7 @@ outputs and the result are:
      - The FFT's sample format. Its range of +-2 holds the peak gain.
 
 With the tables below the three saturations can never act (the peak gain
-is 1.25, 1.54 and 1.65 for 4, 6 and 8 taps), so the RTL sizes each word from
+is 1.25, 1.54 and 1.64 for 4, 6 and 8 taps), so the RTL sizes each word from
 the table and leaves them out, and elaboration stops if a table could ever
 need one.
 
@@ -275,22 +276,58 @@ The band ends at 0.3 fs (tone 1,229 of 2,048). A band to 3/8 fs
 -19 dB at the frequencies of the table below. That is 7 dB better at
 3/8 fs, for 14 dB lost at fs/4 and 7 dB lost at fs/8.
 
-The coefficients are rounded to s14.13 (value ``h/8192``). Orders 0 and 1
+The coefficients are rounded to s12.10 (value ``h/1024``). Orders 0 and 1
 of the half table are each rounded down or up, and every combination is
 tried (64 for six taps). Orders 2 and 3 follow from the exactness at
 mu = 0 and 1, so the rounded table keeps both that exactness and the
 symmetry. The combination kept is the one with the smallest worst ratio of
 rounded to unrounded error, over 24 frequencies of the band. The six-tap
-table kept has branch sums of exactly 8192, 0, 0 and 0, so a constant
+table kept has branch sums of exactly 1024, 0, 0 and 0, so a constant
 input passes unchanged at every delay. Exactness for quadratic and cubic
 inputs holds before the rounding only.
 
-The rounding floor of the six-tap table is -91.3 dB at fs/32, below the
-half step of the 14-bit input (-84 dB of full scale). The same search at
-s14.12 (``round_table(real_table(6), 12)``) reaches -88.8 dB. Rounding
-orders 0 and 1 to the nearest s14.12 value instead would leave about
--67 dB, because the order-0 branch then sums to 4094 instead of 4096. The
-thirteenth fraction bit costs one bit in each branch product and sum.
+The coefficient width is the narrowest at which the rounded six-tap table
+keeps the designed error. ``python3 model/farrow_design.py --widths``
+rounds the design to 8 to 13 fraction bits by the same search and asks two
+things of each: the worst error over the band must stay within 0.5 dB of
+the unrounded design (-31.8 dB), and the error at and below fs/32 must stay
+under the rounding error of the 14-bit input (2**-14 of full scale,
+-84.3 dB).
+
+.. list-table:: Coefficient width, six taps
+   :header-rows: 1
+
+   * - Width
+     - Worst, 0 to 0.3 fs (dB)
+     - Worst at and below fs/32 (dB)
+     - Keeps the design
+   * - s10.8
+     - -30.2
+     - -89.4
+     - no
+   * - s11.9
+     - -31.8
+     - -79.3
+     - no
+   * - s12.10
+     - -31.6
+     - -88.7
+     - yes
+   * - s14.12
+     - -31.9
+     - -88.8
+     - yes
+   * - s15.13
+     - -31.8
+     - -91.3
+     - yes
+
+Eleven and thirteen fraction bits (not shown) also keep the design. The
+released tables used s14.12. Rounding orders 0 and 1 to the nearest value
+instead of searching would leave about -67 dB at fs/32 for s14.12, because
+the order-0 branch then sums to 4094 instead of 4096. The eight-tap table
+at s12.10 reaches -80.3 dB at fs/32, above the input's rounding error,
+but eight taps are not used.
 
 The generator ``model/farrow_design.py`` writes ``rtl/farrow_coeffs_pkg.sv``,
 which holds the symmetric half of each table (taps 0 to T/2-1) for 4, 6
@@ -327,20 +364,20 @@ relative to its amplitude, as printed by
      - -35.9
      - -10.8
      - -22.6
-   * - 6 taps, minimax (s14.13)
-     - -91.3
-     - -65.9
-     - -43.4
-     - -33.6
+   * - 6 taps, minimax (s12.10)
+     - -88.7
+     - -65.2
+     - -43.1
+     - -33.2
      - -12.5
-     - -31.8
+     - -31.6
 
 Six taps are better than the released four taps at every frequency. At
 fs/8 and fs/4 the new six-tap table is worse than the released six-tap
 coefficients, because the design minimizes the worst error over the band,
 not the error at single frequencies. The released six-tap table reaches
--22.6 dB at 0.3 fs, while the new one stays below -31.8 dB over the whole
-band (its worst point is at 0.22 fs). The released table's -68.3 dB at
+-22.6 dB at 0.3 fs, while the new one stays below -31.6 dB over the whole
+band (its worst point is at 0.225 fs). The released table's -68.3 dB at
 fs/8 lies in a null of its ripple, as the next paragraph shows.
 
 The kernel, not the cubic fit or the rounding, set the released figures.
@@ -359,9 +396,9 @@ fs/32. The released six-tap table's branches sum to exactly 4096, 0, 0
 and 0.
 
 The bit-exact datapath adds little to the design figures. For six taps
-``python3 -m pytest -q -s model/test_model.py -k farrow`` prints -65.6 dB
-at fs/16 and -44.2 dB at fs/8 for a sine of amplitude 0.9 through the
-model's resampler, against -65.9 and -43.4 dB for the design.
+``python3 -m pytest -q -s model/test_model.py -k farrow`` prints -65.5 dB
+at fs/16 and -43.9 dB at fs/8 for a sine of amplitude 0.9 through the
+model's resampler, against -65.2 and -43.1 dB for the design.
 
 Error on the line
 ~~~~~~~~~~~~~~~~~
@@ -408,20 +445,20 @@ one-tap equalizer. The table gives the worst tone and the median over the
      - -56.6
      - -63.0
      - -68.8
-   * - 6 taps, minimax (s14.13)
+   * - 6 taps, minimax (s12.10)
      - +10 ppm
-     - -52.6 (510)
-     - -62.8
-     - -71.1
-     - -76.8
-   * - 6 taps, minimax (s14.13)
+     - -52.2 (510)
+     - -62.7
+     - -70.3
+     - -76.0
+   * - 6 taps, minimax (s12.10)
      - -20 ppm
-     - -53.2 (508)
+     - -52.9 (508)
      - -68.2
-     - -70.4
-     - -76.1
+     - -70.9
+     - -76.6
 
-Six taps lower the worst tone by about 10 dB and the median by 8 to 12 dB.
+Six taps lower the worst tone by about 9 dB and the median by 8 to 12 dB.
 The last two columns apply the same fit to the exact line values at the
 resampler's own output instants. They leave out the interpolation error
 and keep the timing wander of the loop. With four taps these are 7 to

@@ -36,7 +36,7 @@ class TracedResampler(model.Resampler):
 def designs():
     return [
         ("4 taps, released (s14.12)", 4, farrow_design.released_table(4), farrow_design.RELEASED_FRACTION_BITS),
-        ("6 taps, minimax (s14.13)", 6, farrow_design.coefficients(6), farrow_design.FRACTION_BITS),
+        (f"6 taps, minimax (s{farrow_design.COEFFICIENT_BITS}.{farrow_design.FRACTION_BITS})", 6, farrow_design.coefficients(6), farrow_design.FRACTION_BITS),
     ]
 
 
