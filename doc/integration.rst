@@ -9,11 +9,17 @@ This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-The figures below are those of layout R9, the layout of release 1.0.
-Sign-off figures come from run W5 on that layout (its placement, routing,
-power, drop and timing checks), and figures read from the views come from
-views of R9 built with ``make handoff`` from the extraction of run W5. The
-whole release run on R9 is recorded in the run record *Release 1.0*.
+Release 1.1 replaces release 1.0 (layout R9). Its only functional change
+is the Farrow resampler, which has six taps with a new coefficient table in
+place of four (*Tavira-TR specification*, section Farrow resampler). The
+ports, clocks, modes, memories, outline, floorplan and power grid are those
+of release 1.0, but the pins lie at new positions along the same edges.
+
+The figures below are those of layout R13, the layout of release 1.1.
+Sign-off figures come from run W8, the whole sign-off of R13 with
+``--record``, and figures read from the views come from the views of R13,
+built with ``make handoff`` from the extraction of run W8. The whole
+release run of release 1.1 is recorded in the run record *Release 1.1*.
 
 Views
 -----
@@ -108,7 +114,7 @@ to (3,072.80, 1,920.32) in the block's coordinates. It holds the monitor's
 edges. The block has no cell, wire, strap or pin in the corner on any
 layer, and neither the LEF nor the GDS has a shape there.
 
-.. list-table:: The corner in the views of R9
+.. list-table:: The corner in the views of R13
    :header-rows: 1
 
    * - View
@@ -124,11 +130,11 @@ layer, and neither the LEF nor the GDS has a shape there.
        the corner
    * - LEF
      - every layer
-     - no pin shape in the corner. The nearest signal pins end 365.35 um
+     - no pin shape in the corner. The nearest signal pins end 378.95 um
        below it on the east edge and 1,289.74 um west of it on the north
        edge.
    * - GDS
-     - all 51 layers, 552 cells flattened
+     - all 51 layers, 520 cells flattened
      - no shape in the corner. The boundary (235/4) is the L-shaped
        footprint of the block.
 
@@ -148,8 +154,8 @@ The check prints these figures on every run, in lines such as
    LEF: met5 obstructed by 37 shapes, 180,397 um2, 3.1% of the die
    LEF: keep-out corner from (2902.8, 1750.32) to (3072.8, 1920.32), 170 um square with its halo
    PASS  LEF: no OBS or pin shape in the keep-out corner on any of its 8 layers (li1, met1, met2, met3, met4, met5, nwell, pwell)
-   LEF: east-edge signal pins end at y 1384.97, 365.35 um below the corner
-   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 552 cells flattened
+   LEF: east-edge signal pins end at y 1371.37, 378.95 um below the corner
+   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 520 cells flattened
 
 so the table can be refreshed from the release run's output.
 
@@ -159,8 +165,9 @@ Ports
 Signal pins are 0.14 um wide on met2 at the north and south edges and
 0.30 um wide on met3 at the west and east edges, and each carries its
 antenna areas in the LEF. Positions are pin centres along the edge, from
-the LEF of R9, the release. The pin placer chooses them inside each
-stretch, so take them from the LEF of any later layout.
+the LEF of R13. The pin placer places the pins again on every layout, inside
+a region of its edge for each group, so take them from the LEF of any later
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +180,7 @@ stretch, so take them from the LEF of any later layout.
    * - West
      - ``afe_*`` (18)
      - met3
-     - 1,259.70 to 1,405.22
+     - 1,150.90 to 1,405.22
      - ``afe_clk``
    * - South
      - ``fft_smp_*`` (18)
@@ -183,17 +190,17 @@ stretch, so take them from the LEF of any later layout.
    * - South
      - ``fft_tone_*`` (47), ``core_clk``, ``core_rst_n``
      - met2
-     - 1,577.11 to 1,662.67
+     - 1,577.11 to 1,721.55
      - ``core_clk``
    * - North
      - ``dm_*`` (51)
      - met2
-     - 1,560.55 to 1,612.99
+     - 1,544.91 to 1,612.99
      - ``core_clk``
    * - East
      - ``scan_*`` (24)
      - met3
-     - 515.78 to 1,384.82
+     - 515.78 to 1,371.22
      - ``afe_clk`` for chain 0, otherwise ``core_clk``
 
 The block was signed off to the budgets below, in two modes. Each budget is
@@ -365,7 +372,7 @@ clocks. In ``shift`` both clocks run at 20 MHz with ``scan_en`` and
 ``scan_mode`` high. Each chain shifts on the rising edge of its clock, and
 its output comes straight from its last flop.
 
-.. list-table:: Chains, layout R9
+.. list-table:: Chains, layout R13
    :header-rows: 1
 
    * - Chain
@@ -378,7 +385,7 @@ its output comes straight from its last flop.
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1 to 10
      - ``core_clk``
-     - 527 or 528
+     - 538 or 539
      - ``scan_in[1]`` to ``scan_in[10]``, ``scan_out[1]`` to
        ``scan_out[10]``
 
