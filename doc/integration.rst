@@ -254,40 +254,43 @@ block in your own tree's balance.
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``core_clk``
-     - mean arrival at the registers (W5)
-     - 3.20
-     - 1.78
-     - 1.19
+     - mean arrival at the registers (W8)
+     - 3.50
+     - 1.96
+     - 1.31
    * - ``core_clk``
      - shortest to longest path in the Liberty view
-     - 2.93 to 4.44
-     - 1.63 to 2.50
-     - 1.10 to 1.69
+     - 3.03 to 4.65
+     - 1.71 to 2.61
+     - 1.17 to 1.76
    * - ``afe_clk``
-     - mean arrival at the registers (W5)
-     - 2.21
-     - 1.23
-     - 0.82
+     - mean arrival at the registers (W8)
+     - 1.90
+     - 1.05
+     - 0.71
    * - ``afe_clk``
      - shortest to longest path in the Liberty view
-     - 1.89 to 2.03
-     - 1.07 to 1.15
-     - 0.73 to 0.78
+     - 1.77 to 1.85
+     - 0.99 to 1.05
+     - 0.67 to 0.71
 
 The longest ``core_clk`` path ends at the SRAMs' read clocks, which are
 delayed on purpose behind their read-data capture flops. The port
-registers lie within 66 ps of the mean arrival for ``core_clk`` and 19 ps
-for ``afe_clk`` at ``ss_100C_1v60`` (W5), and the clock-pin slew is at most
-106 ps at ``tt_025C_1v80``.
+registers lie within 204 ps of the mean arrival for ``core_clk`` and 10 ps
+for ``afe_clk`` at ``ss_100C_1v60`` (W8). The ``core_clk`` figure is set by
+``u_tone_pipeline.u_err_sram_0.read_data[31]``, the first flop of scan
+chain 1, whose clock arrives at 3.30 ns against the mean of 3.50 ns. The
+clock-pin slew is at most 122 ps at ``tt_025C_1v80`` (W8).
 
 Because every output leaves a register, its delay includes the insertion
-delay. ``dm_valid`` appears 4.79 ns after the rising edge of ``core_clk``
-at ``ss_100C_1v60`` with 20 fF, 2.60 ns at ``tt_025C_1v80`` and 1.72 ns at
+delay. ``dm_valid`` appears 5.10 ns after the rising edge of ``core_clk``
+at ``ss_100C_1v60`` with 20 fF, 2.78 ns at ``tt_025C_1v80`` and 1.84 ns at
 ``ff_n40C_1v95``. For the same reason an input must be held after the
 edge. The hold constraints of the ``ff_n40C_1v95`` view on ``core_clk``
-inputs reach 0.81 to 1.09 ns over the view's input slews
-(``fft_tone_data[26]``), and 0.22 to 0.49 ns on ``afe_clk`` inputs, unless
-your tree gives the block's clock pin that much of the latency.
+inputs reach 0.88 to 1.15 ns over the view's input slews
+(``fft_tone_index[8]``), and 0.12 to 0.41 ns on ``afe_clk`` inputs
+(``afe_data[6]``), unless your tree gives the block's clock pin that much
+of the latency.
 
 Time the top with each corner's Liberty view in a session of its own, with
 setup at ``ss_100C_1v60`` and hold at ``ff_n40C_1v95``. With several corners
@@ -327,13 +330,13 @@ The static drop budget of 3% per rail is shared with the chip, because the
 drops add. The block may drop 1.5% from its met5 pins to its cells, and your
 grid may drop 1.5% from the chip's supply to those pins.
 
-.. list-table:: Power and static drop, run W5
+.. list-table:: Power and static drop, run W8
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload run at ``tt_025C_1v80``
-     - 109.7 mW, of which 74.7 mW in the macros and 8.5 mW in the clock
+     - 109.1 mW, of which 74.7 mW in the macros and 8.2 mW in the clock
        network
    * - Leakage
      - 0.13 mW
