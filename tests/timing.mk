@@ -9,7 +9,7 @@ WORST_ENDPOINTS = 500
 RC_CORRELATION_LIMITS = --endpoints $(WORST_ENDPOINTS) --period-ns 12.5 --worst-percent 4 --median-percent 1
 STAGE_REPORTS = $(foreach stage,synthesis placement clock_tree global_route,$(TIMING_CHECK_DIR)/$(stage).tsv)
 
-.PHONY: rc-correlation stage-margins timing-check-faults rc-correlation-fault stage-margins-fault rc-fit
+.PHONY: rc-correlation stage-margins timing-check-faults rc-correlation-fault stage-margins-fault rc-fit worst-paths
 
 # Setup slack of each endpoint at a stage: stage, database, RC table, report
 STAGE_SLACK = $(call RUN_LAYOUT_SCRIPT,tests/endpoint_slack.tcl,SLACK_STAGE=$(1) SLACK_DATABASE=$(2) SLACK_RC=$(3) \
@@ -88,3 +88,12 @@ rc-fit: $(RESULTS)/5_1_grt.odb $(TIMING_CHECK_DIR)/extracted.tsv platform/net_le
 	python3 platform/make_platform.py --fit --lengths $(TIMING_CHECK_DIR)/lengths --extracted $(EXTRACTED_SPEF_DIR) \
 	  --slack $(TIMING_CHECK_DIR)/extracted.tsv
 	rm -f $(TIMING_CHECK_DIR)/lengths/*_fast.spef
+
+# The worst setup paths of the final layout in full, on sign-off's
+# extraction at the slow corner
+WORST_PATHS = $(TIMING_CHECK_DIR)/worst_paths.txt
+worst-paths: $(WORST_PATHS)
+$(WORST_PATHS): $(RESULTS)/6_final.odb tests/worst_paths.tcl $(SDC) $(EXTRACTED_SPEF)
+	@mkdir -p $(@D)
+	$(call RUN_LAYOUT_SCRIPT,tests/worst_paths.tcl,PATHS_DATABASE=$< PATHS_SDC=$(SDC) PATHS_SPEF=$(EXTRACTED_SPEF) \
+	  PATHS_LIBS="$(SLOW_CAPTURE_LIBS)" PATHS_COUNT=10 PATHS_REPORT=$@)
