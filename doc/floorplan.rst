@@ -14,10 +14,12 @@ The figures below come from placement run P3, on the RTL of commit fe586ec:
 flops and 70 clock gates. The routed runs from R1 on, with ``FARROW_TAPS``
 of 4 and eleven chains, have 43,304 cells (42,533 without buffers and ties)
 and 5,550 flops, and the same outline, macro places and pin stretches.
-Release 1.0 has four taps, like every routed run. The RTL after it has six
-(*Tavira-TR specification*, section Farrow resampler), which run S1
-counted at 214 cells more after synthesis. The steps after placement are
-described in *Tavira-TR implementation*.
+Release 1.0 has four taps, like every routed run up to R9. The RTL of
+release 1.1 has six, with the s12.10 table (*Tavira-TR specification*,
+section Farrow resampler), and layouts R10 to R13 were built from it. Its
+synthesis gives 42,922 cells (42,201 without buffers and ties) and 5,654
+flops, in the same outline, macro places and pin stretches. The steps
+after placement are described in *Tavira-TR implementation*.
 
 Running the flow
 ----------------

@@ -198,8 +198,12 @@ because their count lay nearest the block's 37,000-cell estimate. The
 planned size has since been corrected to the measured one (about 43,300
 cells), so that rule no longer decides, and 0.5% of the cells does not pay
 for the error that four taps leave (section Coefficients). Run S1 used the
-released coefficients, and ``runs/`` holds no synthesis of the present table
-yet.
+released coefficients. With six taps and the present table the flow's
+synthesis gives 42,922 cells, against 43,518 for six taps with the
+released table and 43,304 for four in run S1. The new six-tap table has
+38 signed digits in its constant products against 48 for the released one,
+and its coefficients are two bits narrower (record *Release 1.1 layouts*
+in ``runs/``).
 
 The Horner variable is the centred delay ``t = 2*mu - 1`` in s16.15, which
 is the top 16 bits of the NCO phase with the MSB inverted. The four branch

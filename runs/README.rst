@@ -193,14 +193,104 @@ the keep-out.
      - 0
      - 46.4%
      - ``release.rst``
+   * - R10, Q10
+     - cc10b5e
+     - GDS, six taps at s14.13; sign-off's parasitics, slack, clocks and
+       electrical checks, electrical failed on the ``scan_mode`` tree
+     - 0 (+0.290)
+     - 0
+     - +0.102
+     - one edge by one track
+     - 0 router markers
+     - 
+     - ``release_1_1_layouts.rst``
+   * - R11, Q11
+     - 1b6399f
+     - GDS with the ``scan_mode`` repair; the same four checks, passed
+     - 0 (+0.785)
+     - 0
+     - +0.102
+     - one edge by one track
+     - 0 router markers
+     - 
+     - ``release_1_1_layouts.rst``
+   * - R12
+     - 1b6399f with a skew bound of 0.4 ns
+     - GDS, clock tree deeper than R11's, not signed off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_1_layouts.rst``
+   * - R13, Q13
+     - b9f2be6
+     - GDS, six taps at s12.10; the same four checks, passed
+     - 0 (+0.331)
+     - 0
+     - +0.094
+     - two edges by one track
+     - 0 router markers
+     - 
+     - ``release_1_1_layouts.rst``
+   * - W8
+     - a216f87
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R13, SIGNOFF PASS
+     - 0 (+0.331)
+     - 0
+     - +0.094
+     - two edges by one track
+     - 0
+     - 46.2%
+     - ``release_1_1_layouts.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that later whole runs are compared with. Run W1 wrote it, run W2R
 renewed it from R6 with the checks that give those figures, run W4 wrote it
-again from R8, and run W5 renewed it from R9.
+again from R8, run W5 renewed it from R9, and run W8 wrote it from R13,
+the layout of release 1.1.
 
 Runs Q1 to Q3 are short sign-off runs on R1, R3 and R4 with ``--only``,
-described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R9
+described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R13
 with its signal wires hidden: the macros, the logic cells, the decap, the
 met4 and met5 supply straps, the pins on each edge and the keep-out, with a
 legend drawn in.
+
+Six merge commits on ``main`` (584e526, b810f07, de370b7, 223b9d6, 42e99c1
+and 96592d4) carry only the default message, which names the folder of
+the branch. What each brought in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merge
+     - Change
+     - What it gained
+   * - 584e526
+     - routed picture with macros, cells, straps, pins, keep-out and legend
+     - a layout picture that shows the floorplan's parts
+   * - b810f07
+     - clock tree root at the clock pin, no distance limit for the tree
+       builder
+     - 0.1 ns less insertion delay at ``ss_100C_1v60`` (run C1)
+   * - de370b7
+     - decap before detailed routing, and its section of the
+       implementation guide
+     - 5.5 nF of decap with DRC, antennas and routing clean (run D1)
+   * - 223b9d6
+     - RC table with one set of layer values for every corner, resistance
+       from the rules' tables, one capacitance factor
+     - RC correlation from 0.475 to 0.167 ns worst on R7
+   * - 42e99c1
+     - record of the RC table refit
+     - the cause and the check of the new table on record
+   * - 96592d4
+     - DRC and slack of the decap trial in the implementation guide
+     - the trial's figures beside R6's
+
+These merges are part of the history that release 1.0 (commit 30bf9e7)
+was built on, so their messages stay as they are: a new message would give
+every later commit, and release 1.0 itself, a new commit name. Later side
+branches were brought onto ``main`` as plain commits, each with its own
+message.

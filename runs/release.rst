@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 30bf9e7 (tag ``v1.0``), layout R9. Run W6 is ``make
+Release 1.0 is commit 30bf9e7, layout R9. Run W6 is ``make
 signoff`` in a fresh clone of that commit, with an empty home folder, on 8
 threads, with ``SIGNOFF_FLAGS=--release`` so that its whole sign-off run is
 ``signoff run signoff/tavira_tr.toml --release``. The clone built
@@ -14,7 +14,7 @@ Commands
 
 .. code-block:: text
 
-   git clone REPOSITORY tavira_tr && cd tavira_tr && git checkout v1.0
+   git clone REPOSITORY tavira_tr && cd tavira_tr && git checkout 30bf9e7
    make signoff SIGNOFF_FLAGS=--release
    make handoff
    make handoff-fault
