@@ -212,7 +212,9 @@ at the slow corner (table 0.980), 1.034 at the fast one (1.046) and 0.996
 at the typical one (1.006). Every factor is within 2% of the table's, so
 the table is kept, and the refit is recorded in ``platform/rc_fit.json``.
 The hand-off views of R13 were built from W8's extraction and their check
-passed (``make handoff``: 0 failed).
+passed (``make handoff``: 0 failed). Every read-data capture flop is clocked
+at least 0.66 ns before its macro's ``clk1`` at the slow corner and 0.25 ns
+at the fast one (``build/flow/tavira_tr.capture_clock.final.txt``).
 
 Worst setup paths of R13
 ------------------------

@@ -9,81 +9,100 @@ updates, and closes a second-order loop back to the NCO. It is one flat
 level, `tavira_tr`, of about 43,000 cells and eight SRAM macros in sky130hd
 at an 80 MHz core clock, on a die of 3,072.80 x 1,920.32 um.
 
-![Routed layout R9 with its signal wires hidden](runs/tavira_tr_routed.png)
+![Routed layout R13 with its signal wires hidden](runs/tavira_tr_routed.png)
 
-*Layout R9, drawn by `make picture-routed` from the final DEF: the SRAM
+*Layout R13, drawn by `make picture-routed` from the final DEF: the SRAM
 macros, logic cells and decap, the met4 and met5 supply straps, the signal
 and supply pins on each edge, and the keep-out in the north-east corner.*
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0** is commit 30bf9e7, tagged `v1.0`, layout R9. `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of that commit (run W6) built
-the layout from the RTL and gave **SIGNOFF PASS** with the release bars
-(30 checks passed, 4 with nothing to judge), with every project check
-passing beside it: read-data capture clock, floorplan and keep-out on the
-final DEF, scan shift, four-state reset, RC correlation and stage margins
-(11 passed, 0 failed). The hand-off views were built and checked in the same
-clone. The figures below are W6's. `runs/release.rst` is the release
-record, `runs/closure.rst` records the closure of layouts R8 and R9, and
-`runs/README.rst` has the table of every run. Later commits change records
-and documents only.
+**Release 1.1** is layout R13. Against release 1.0 it changes the Farrow
+resampler alone: six taps in place of four, with branch coefficients
+designed for the worst interpolation error over 0 to 0.3 fs and rounded to
+s12.10 (*Tavira-TR specification*, section Farrow resampler). Ports,
+clocks, modes, memories, outline, floorplan, power grid and the flow's
+stages are those of release 1.0, and the flow now also repairs the slew of
+the `scan_mode` tree. The figures below are those of run W8, `make signoff
+SIGNOFF_FLAGS=--record` on R13, which gave **SIGNOFF PASS** (29 checks
+passed, 5 with nothing to judge) with every project check passing beside
+it: read-data capture clock, floorplan and keep-out on the final DEF, scan
+shift, four-state reset, RC correlation and stage margins (11 passed, 0
+failed). `runs/release_1_1_layouts.rst` records the layouts of release 1.1,
+and `runs/README.rst` has the table of every run.
 
-**Closed:** the RTL (frozen at commit fe09f2b on the RTL of 73e5649), the
-outline, decap, the keep-out in the final DEF and GDS, the RC table held on
-the final layout, the clock tree's insertion delay (3.20 ns at
-ss_100C_1v60 against R6's 3.57 ns), the whole sign-off with the release
-bars and every project check, and the hand-off views with their check.
-**Open:** nothing stands in `signoff/pending`. The known limitations are
-listed below.
+| Worst interpolation error (dB) | fs/32 | fs/16 | fs/8 | fs/4 | 3fs/8 |
+|---|---|---|---|---|---|
+| Release 1.0, four taps | -46.9 | -54.9 | -37.0 | -17.1 | -6.4 |
+| Release 1.1, six taps | -88.7 | -65.2 | -43.1 | -33.2 | -12.5 |
 
-| Target | Limit | Measured (R9, release run W6) |
+On the model's DMT line at +10 and -20 ppm the worst tone's error after
+equalization falls from -42.7 and -43.5 dB to -52.2 and -52.9 dB.
+
+**Release 1.0** is commit 30bf9e7, layout R9, with four taps. You rebuild
+it with `git checkout 30bf9e7` and `make signoff`, and its release run is
+recorded in `runs/release.rst`.
+
+**Closed:** the six-tap resampler with its coefficient design, the whole
+sign-off on R13 and every project check, the RC table held on R13 under the
+2% rule, and the hand-off views of R13 with their check. **Open:** nothing
+stands in `signoff/pending`. The known limitations are listed below.
+
+| Target | Limit | Measured (R13, run W8) |
 |---|---|---|
-| Core clock, setup at ss_100C_1v60, extracted, 5% derates | 12.5 ns | +0.267 ns slack |
-| Hold at ff_n40C_1v95, both modes | 0 ns | +0.098 ns slack |
-| Scan shift mode (20 MHz), setup | 50 ns | +8.70 ns slack |
+| Core clock, setup at ss_100C_1v60, extracted, 5% derates | 12.5 ns | +0.331 ns slack |
+| Hold at ff_n40C_1v95, both modes | 0 ns | +0.094 ns slack |
+| Scan shift mode (20 MHz), setup | 50 ns | +7.73 ns slack |
 | Port budgets (AFE 26 ns, FFT 5 ns, demapper 6.25 ns, scan 5 ns; 10 ns in shift), `buf_4` drivers, 20 fF loads | met in every mode and corner | slack and electrical checks pass |
 | Input FIFO pointers and asynchronous resets | 12.5 ns | constrained check passes |
 | Static IR drop per rail, from the met5 pins | 1.5% (the block's share of 3%) | 0.87% VDD, 0.98% VSS |
 | DRC, LVS, antennas, router | clean | 0 markers, clean, clean, 0 |
 | Signal layers | met1 to met4, met5 for supply | routing check passes |
-| Port registers from mean clock arrival | 500 ps | 66 ps |
-| Clock-pin slew at tt_025C_1v80 | 150 ps | 106 ps |
-| SRAM read-data capture clock no later than `clk1`, with derates | 0 ns | 0.69 ns early (slow), 0.26 ns early (fast) |
-| RC correlation, 500 worst endpoints | 0.5 ns worst, 0.125 ns median | 0.138 ns, 0.031 ns |
+| Port registers from mean clock arrival | 500 ps | 204 ps |
+| Clock-pin slew at tt_025C_1v80 | 150 ps | 122 ps |
+| SRAM read-data capture clock no later than `clk1`, with derates | 0 ns | 0.66 ns early (slow), 0.25 ns early (fast) |
+| RC correlation, 500 worst endpoints | 0.5 ns worst, 0.125 ns median | 0.150 ns, 0.036 ns |
 | Stage margins (1.0, 0.5, 0.3, 0.2 ns) | routed WNS above each stage's less its margin | pass at every stage |
 | Symbol time, 2,048 tones (`symbol_cycles`) | 2,100 cycles | 2,056 |
 | Resampler throughput (`resample_cycles`) | 4,140 cycles | 4,096 |
 | Tone in to equalized tone out | 9 cycles | 8 (bench assertion) |
 | Last tone to new delay in effect | 36 cycles | 33 (bench assertion on ready) |
-| Outline, fixed at RTL freeze | 5,900,760 um2, 1.6:1, 45% starting utilization | 3,072.80 x 1,920.32 um (5,900,759 um2), 45.0% on the floorplan |
-| Scan chains | 700 flops, domains apart | 11 chains: 273 `afe_clk` flops, ten of 527 or 528 `core_clk` flops |
+| Outline, fixed at RTL freeze | 5,900,760 um2, 1.6:1, 45% starting utilization | 3,072.80 x 1,920.32 um (5,900,759 um2) |
+| Scan chains | 700 flops, domains apart | 11 chains: 273 `afe_clk` flops, ten of 538 or 539 `core_clk` flops |
 | Mutants, coverage | 85% and 70%; 90% | 100% and 100%; 96.3% of lines, 92.3% of branches |
-| Cells | 74,000 ceiling | 43,296 after synthesis, 42,525 logic cells |
+| Cells | 74,000 ceiling | 42,914 after synthesis (release 1.0: 43,296), 42,193 logic cells |
 
 ## Known limitations
 
-* Every figure through an SRAM macro, the power (109.7 mW on the workload
+* Every figure through an SRAM macro, the power (109.1 mW on the workload
   run, 74.7 mW of it in the macros) and the static drop are estimates: the
   SRAMs have typical-only Liberty views, which sign-off derates by 10%, and
   their power is the specification's 6 mW and 3 mW per macro.
 * Density and metal fill are not checked at block level. No metal fill is
   added, so the density rules are left to the chip.
-* The equivalence of the routed netlist with the RTL rests 1,101 of its
-  17,135 compare points on 20,000 random cycles, not on a proof.
-* The four-tap Farrow interpolator's error is -38 dB at one eighth of the
-  sample rate (*Tavira-TR specification*, section Farrow resampler), the
-  cost of the tap count that the cell budget allowed.
+* The equivalence of the routed netlist with the RTL rests 1,146 of its
+  17,447 compare points on 20,000 random cycles, not on a proof.
+* The six-tap interpolator's error rises to -33.2 dB at fs/4 and -12.5 dB
+  at 3fs/8, and above 0.3 fs no six-tap cubic design keeps the lower band's
+  figures (*Tavira-TR specification*, section Farrow resampler). The
+  model's line test measures tones up to fs/8 only.
 * The slope estimator came out at about 16,900 cells against 5,500 planned,
-  which puts the block at 43,296 cells against the 37,000 estimate.
-* The clock reaches the `core_clk` registers 3.20 ns after the pin at
-  ss_100C_1v60 (1.19 ns at ff_n40C_1v95), so inputs need up to 1.09 ns of
-  hold at the pin at the fast corner unless the chip's tree gives the
-  block's clock pin that latency (*Tavira-TR integration*, section Clocks).
+  which puts the block at 42,914 cells against the 37,000 estimate.
+* The clock reaches the `core_clk` registers 3.50 ns after the pin at
+  ss_100C_1v60 (1.31 ns at ff_n40C_1v95), 0.30 ns later than in release
+  1.0, because the tree builder made R13's tree deeper; a wider skew bound
+  made it deeper still (layout R12). Inputs need up to 1.15 ns of hold at
+  the pin at the fast corner unless the chip's tree gives the block's clock
+  pin that latency (*Tavira-TR integration*, section Clocks).
+* The clock skew (396 ps) and the port registers' distance from the mean
+  arrival (204 ps) are larger than release 1.0's 251 ps and 66 ps, inside
+  sign-off's limits.
 * The decap's effect on the droop within a cycle rests on a charge estimate
   (5.5 nF); sign-off analyses static drop only.
-* The RC table was fitted on trial layout R7 and is held on R9, where a
-  refit moves its factor by 0.9%, inside the 2% for which it is kept.
+* The RC table was fitted on trial layout R7 and is held on R13, where a
+  refit moves its factor by 0.8%, inside the 2% for which it is kept.
+* The six merge commits of release 1.0's history keep their default
+  messages; `runs/README.rst` says what each brought in.
 
 ## Using it
 
@@ -100,7 +119,7 @@ judges every target above. How each tool serves each step is given in
 | `make cts`, `make route`, `make final` | clock tree, routing with decap, fill, the final DEF and the GDS |
 | `make signoff` | the layout to GDS, the project's own checks and the whole sign-off |
 | `make handoff`, `make handoff-fault` | the views for chip integration with their check, and the check on five bad views |
-| `make rc-fit`, `make rc-correlation`, `make stage-margins` | the RC table's fit and its checks on the sign-off extraction |
+| `make rc-fit`, `make rc-correlation`, `make stage-margins`, `make worst-paths` | the RC table's fit, its checks and the worst setup paths on the sign-off extraction |
 | `make timing`, `make picture`, `make picture-routed` | placed timing report, layout pictures |
 
 `.ci/run` installs what CI needs and calls `make ci`.
