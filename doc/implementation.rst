@@ -411,6 +411,15 @@ stay 66 ps from the mean arrival, well inside sign-off's 0.5 ns.
      - +0.330, +0.096 ns
      - +0.267, +0.098 ns
 
+With the six-tap netlist of release 1.1 the same bound gave deeper trees:
+10 to 12 cells on layout R11 and 8 to 10 on R13, the release layout, whose
+registers see the clock at 3.50 ns at ``ss_100C_1v60``, with 396 ps of
+skew and the port registers 204 ps from the mean. On R11 the builder
+reported its bound used up and named about 0.37 ns as a bound with room.
+A bound of 0.4 ns on the same placement (trial R12) made the tree deeper,
+10 to 13 cells with an estimated latency of 3.80 to 4.03 ns, so the bound
+stays at 0.3 ns (run record *Release 1.1 layouts*).
+
 Macro read clocks
 ~~~~~~~~~~~~~~~~~
 
@@ -806,10 +815,12 @@ because decap draws no current but its leakage. The flow's own area report
 after detailed routing counts decap as cells, 4,383,967 um2 and 75% in run
 D1 against 2,715,026 um2 and 46% in run R6.
 
-On the final layout R9 the step placed 140,352 decap cells in
+On layout R9, release 1.0, the step placed 140,352 decap cells in
 1,669,760 um2, 5.51 nF in all, 2.76 nF of it beside the macros and 0.33 nF
 beside the 585 large clock buffers (run record *Closure on the final
-layout*).
+layout*). On layout R13, release 1.1, it placed 141,170 cells in
+1,677,012 um2, 5.53 nF in all, 2.78 nF of it beside the macros and 0.36 nF
+beside the 549 large clock buffers.
 
 Power and the other timing checks were not run on run D1. Its logic is
 that of run R6 but for those 24 cells, and its wires are nearly the same.
