@@ -176,6 +176,40 @@ def test_farrow_interpolates_a_sine(taps):
         assert worst < design_error + 4 * 2 ** -13
 
 
+
+# worst error of the six-tap table in dB at fs/32, fs/16, fs/8, fs/4 and
+# 3fs/8, and over 0 to 0.3 fs, as the specification gives them
+SPECIFIED_SIX_TAP_ERROR = (-88.7, -65.2, -43.1, -33.2, -12.5)
+SPECIFIED_SIX_TAP_BAND = -31.6
+
+
+def six_tap_errors(table, fraction_bits):
+    errors = [20 * math.log10(farrow_design.sine_error(table, f, fraction_bits=fraction_bits))
+              for f in farrow_design.TABLE_FREQUENCIES]
+    band, _ = farrow_design.band_worst(table, fraction_bits)
+    return errors, band
+
+
+def check_six_tap_table(table, fraction_bits):
+    errors, band = six_tap_errors(table, fraction_bits)
+    released, _ = six_tap_errors(farrow_design.released_table(4), farrow_design.RELEASED_FRACTION_BITS)
+    print()
+    print("six taps: " + ", ".join(f"{value:.1f}" for value in errors) + f" dB, band {band:.1f} dB")
+    for value, specified, four in zip(errors, SPECIFIED_SIX_TAP_ERROR, released):
+        assert value <= specified + 0.05
+        assert value <= four
+    assert band <= SPECIFIED_SIX_TAP_BAND + 0.05
+
+
+def test_six_tap_table_keeps_the_specified_error():
+    check_six_tap_table(farrow_design.coefficients(6), farrow_design.FRACTION_BITS)
+
+
+def test_six_tap_check_fails_on_the_released_table():
+    with pytest.raises(AssertionError):
+        check_six_tap_table(farrow_design.released_table(6), farrow_design.RELEASED_FRACTION_BITS)
+
+
 # tone path
 
 def test_tone_equalization_by_hand():
