@@ -244,6 +244,17 @@ the keep-out.
      - 0
      - 46.2%
      - ``release_1_1_layouts.rst``
+   * - W9
+     - 5c7f763
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.1, R13, SIGNOFF PASS
+     - 0 (+0.331)
+     - 0
+     - +0.094
+     - two edges by one track
+     - 0
+     - 46.2%
+     - ``release_1_1.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that later whole runs are compared with. Run W1 wrote it, run W2R

@@ -17,19 +17,24 @@ and supply pins on each edge, and the keep-out in the north-east corner.*
 
 ## Release 1.1
 
-**Release 1.1** is layout R13. Against release 1.0 it changes the Farrow
-resampler alone: six taps in place of four, with branch coefficients
-designed for the worst interpolation error over 0 to 0.3 fs and rounded to
-s12.10 (*Tavira-TR specification*, section Farrow resampler). Ports,
-clocks, modes, memories, outline, floorplan, power grid and the flow's
-stages are those of release 1.0, and the flow now also repairs the slew of
-the `scan_mode` tree. The figures below are those of run W8, `make signoff
-SIGNOFF_FLAGS=--record` on R13, which gave **SIGNOFF PASS** (29 checks
-passed, 5 with nothing to judge) with every project check passing beside
-it: read-data capture clock, floorplan and keep-out on the final DEF, scan
-shift, four-state reset, RC correlation and stage margins (11 passed, 0
-failed). `runs/release_1_1_layouts.rst` records the layouts of release 1.1,
-and `runs/README.rst` has the table of every run.
+**Release 1.1** is commit 5c7f763, layout R13. Against release 1.0 it
+changes the Farrow resampler alone: six taps in place of four, with branch
+coefficients designed for the worst interpolation error over 0 to 0.3 fs
+and rounded to s12.10 (*Tavira-TR specification*, section Farrow
+resampler). Ports, clocks, modes, memories, outline, floorplan, power grid
+and the flow's stages are those of release 1.0, and the flow now also
+repairs the slew of the `scan_mode` tree. `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of that commit (run W9) built the
+layout from the RTL and gave **SIGNOFF PASS** with the release bars (30
+checks passed, 4 with nothing to judge), with every project check passing
+beside it: read-data capture clock, floorplan and keep-out on the final
+DEF, scan shift, four-state reset, RC correlation and stage margins (11
+passed, 0 failed). The hand-off views were built and checked in the same
+clone. The figures below are W9's, and equal those of run W8, which
+recorded `runs/signoff.csv` from the same layout. `runs/release_1_1.rst` is
+the release record, `runs/release_1_1_layouts.rst` records the layouts of
+release 1.1, and `runs/README.rst` has the table of every run. Later
+commits change records and documents only.
 
 | Worst interpolation error (dB) | fs/32 | fs/16 | fs/8 | fs/4 | 3fs/8 |
 |---|---|---|---|---|---|
@@ -40,15 +45,16 @@ On the model's DMT line at +10 and -20 ppm the worst tone's error after
 equalization falls from -42.7 and -43.5 dB to -52.2 and -52.9 dB.
 
 **Release 1.0** is commit 30bf9e7, layout R9, with four taps. You rebuild
-it with `git checkout 30bf9e7` and `make signoff`, and its release run is
+it with `git checkout 30bf9e7` and `make signoff`, and its release run W6 is
 recorded in `runs/release.rst`.
 
 **Closed:** the six-tap resampler with its coefficient design, the whole
-sign-off on R13 and every project check, the RC table held on R13 under the
-2% rule, and the hand-off views of R13 with their check. **Open:** nothing
+sign-off with the release bars on R13 and every project check, the RC table
+held on R13 under the 2% rule, and the hand-off views of R13 with their
+check. **Open:** nothing
 stands in `signoff/pending`. The known limitations are listed below.
 
-| Target | Limit | Measured (R13, run W8) |
+| Target | Limit | Measured (R13, release run W9) |
 |---|---|---|
 | Core clock, setup at ss_100C_1v60, extracted, 5% derates | 12.5 ns | +0.331 ns slack |
 | Hold at ff_n40C_1v95, both modes | 0 ns | +0.094 ns slack |
@@ -121,6 +127,8 @@ judges every target above. How each tool serves each step is given in
 | `make handoff`, `make handoff-fault` | the views for chip integration with their check, and the check on five bad views |
 | `make rc-fit`, `make rc-correlation`, `make stage-margins`, `make worst-paths` | the RC table's fit, its checks and the worst setup paths on the sign-off extraction |
 | `make timing`, `make picture`, `make picture-routed` | placed timing report, layout pictures |
+| `python3 model/farrow_design.py` (`--table`, `--widths`, `--check`) | writes the Farrow coefficient package, prints the error table and the width study, or compares the package with its output |
+| `python3 model/line_error.py` | per-tone error of the model's DMT line, four taps as released against six |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
