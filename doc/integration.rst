@@ -9,7 +9,8 @@ This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-Release 1.1 replaces release 1.0 (layout R9). Its only functional change
+Release 1.1 (commit 5c7f763) replaces release 1.0 (commit 30bf9e7, layout
+R9). Its only functional change
 is the Farrow resampler, which has six taps with a new coefficient table in
 place of four (*Tavira-TR specification*, section Farrow resampler). The
 ports, clocks, modes, memories, outline, floorplan and power grid are those
@@ -19,7 +20,8 @@ The figures below are those of layout R13, the layout of release 1.1.
 Sign-off figures come from run W8, the whole sign-off of R13 with
 ``--record``, and figures read from the views come from the views of R13,
 built with ``make handoff`` from the extraction of run W8. The whole
-release run of release 1.1 is recorded in the run record *Release 1.1*.
+release run of release 1.1 (run W9, from a clean checkout) gave the same
+figures and is recorded in the run record *Release 1.1*.
 
 Views
 -----
