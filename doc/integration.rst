@@ -10,11 +10,11 @@ clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
 Release 1.1 (commit 5c7f763) replaces release 1.0 (commit 30bf9e7, layout
-R9). Its only functional change
-is the Farrow resampler, which has six taps with a new coefficient table in
-place of four (*Tavira-TR specification*, section Farrow resampler). The
-ports, clocks, modes, memories, outline, floorplan and power grid are those
-of release 1.0, but the pins lie at new positions along the same edges.
+R9). Its only functional change is the Farrow resampler, which has six taps
+with a new coefficient table in place of four (*Tavira-TR specification*,
+section Farrow resampler). The ports, clocks, modes, memories, outline,
+floorplan and power grid are those of release 1.0, but the pins lie at new
+positions along the same edges.
 
 The figures below are those of layout R13, the layout of release 1.1.
 Sign-off figures come from run W8, the whole sign-off of R13 with
