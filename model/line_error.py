@@ -87,11 +87,7 @@ def run_line(offset_ppm, taps, table, fraction_bits, seed=1):
     rotations = []
     received = []
     for number in range(SYMBOLS):
-        target = (number + 1) * line.SYMBOL_LENGTH
-        while len(outputs) < target:
-            chunk = max(1, target - len(outputs) - 3)
-            outputs += resampler.run(afe[used:used + chunk])
-            used += chunk
+        used = line.resample_symbol(resampler, afe, outputs, used, number)
         tones = line.receive(outputs, number, gain)
         rotations.append(np.exp(2j * np.pi * ((TONES * path.theta) % (1 << 32)) / 2 ** 32))
         received.append(tones[TONES] * rotations[-1])

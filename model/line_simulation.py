@@ -91,6 +91,19 @@ def receive(outputs, number, gain):
     return np.fft.fft(window)[:FFT_SIZE // 2] / gain
 
 
+def resample_symbol(resampler, afe, outputs, used, number):
+    """Run AFE words from index ``used`` through the resampler, appending to
+    ``outputs``, until the outputs reach the end of symbol ``number``; keep a
+    few words back so that the resampler never runs far ahead. Returns the
+    new count of words used."""
+    target = (number + 1) * SYMBOL_LENGTH
+    while len(outputs) < target:
+        chunk = max(1, target - len(outputs) - 3)
+        outputs += resampler.run(afe[used:used + chunk])
+        used += chunk
+    return used
+
+
 def line_gain(active_tones, rms=0.15, point_power=0.5):
     """Spectrum scale that gives the line signal the wanted RMS value."""
     return rms * FFT_SIZE / (2.0 * np.sqrt(active_tones * point_power / 2.0))

@@ -401,12 +401,8 @@ def closed_loop(offset_ppm, symbols=40, taps=6, seed=1):
     used = 0
     history = []
     for number in range(symbols):
-        target = (number + 1) * line.SYMBOL_LENGTH
-        while len(outputs) < target:
-            chunk = max(1, target - len(outputs) - 3)
-            outputs += resampler.run(afe[used:used + chunk])
-            used += chunk
-        assert len(outputs) < target + line.PREFIX
+        used = line.resample_symbol(resampler, afe, outputs, used, number)
+        assert len(outputs) < (number + 1) * line.SYMBOL_LENGTH + line.PREFIX
 
         # demodulate, equalize and load the correction in the next prefix
         received = line.receive(outputs, number, gain)
