@@ -6,7 +6,7 @@ VERIFY_DIR = $(BUILD)/verify
 # filled in by the scripts.
 CHECK_SIMULATOR = @test -n '$(SIMULATE_NETLIST)' || { echo "SIMULATE_NETLIST is not set, so the netlist checks cannot run"; exit 1; }
 
-.PHONY: scan-shift scan-shift-final xcheck xcheck-final netlist-checks
+.PHONY: scan-shift scan-shift-final xcheck xcheck-final netlist-checks mutant-proof mutant-proof-units
 netlist-checks: scan-shift xcheck
 
 # shift through every chain of the placed netlist, then the bad netlists
@@ -36,3 +36,14 @@ xcheck-final: $(FINAL_NETLIST) tests/xcheck/xcheck.py tests/xcheck/xcheck_tb.sv 
 	$(CHECK_SIMULATOR)
 	python3 tests/xcheck/xcheck.py --netlist $(FINAL_NETLIST) --work $(VERIFY_DIR)/xcheck_final \
 	  --simulator '$(SIMULATE_NETLIST)'
+
+# Proof that the status unit's surviving mutant can't be seen at the ports,
+# with the bad cases that must fail. The block-level spacing job is still
+# undecided, so the whole set fails on its time-out; the units' set leaves
+# it out.
+MUTANT_PROOF_INPUTS = tests/mutant_proof/prove.py $(wildcard tests/mutant_proof/*.sv) $(RTL_FILES)
+mutant-proof: $(MUTANT_PROOF_INPUTS)
+	python3 tests/mutant_proof/prove.py --work $(BUILD)/mutant_proof
+
+mutant-proof-units: $(MUTANT_PROOF_INPUTS)
+	python3 tests/mutant_proof/prove.py --work $(BUILD)/mutant_proof_units --units

@@ -105,6 +105,13 @@ stands in `signoff/pending`. The known limitations are listed below.
   sign-off's limits.
 * The decap's effect on the droop within a cycle rests on a charge estimate
   (5.5 nF); sign-off analyses static drop only.
+* A mutant draw other than sign-off's own (`--seed 2`, run M2) leaves one
+  survivor of 30, on the status unit's low-weight flag, which no test
+  catches. It is proved to give the same outputs as the design under three
+  conditions at the status unit's inputs, two of which are proved on the
+  units that keep them; the third, that two solves come at least four
+  cycles apart, is undecided at block level and rests on the design of the
+  tone link's hold and a bounded search of 150 cycles (`tests/README.rst`).
 * The RC table was fitted on trial layout R7 and is held on R13, where a
   refit moves its factor by 0.8%, inside the 2% for which it is kept.
 * The six merge commits of release 1.0's history keep their default
@@ -114,19 +121,20 @@ stands in `signoff/pending`. The known limitations are listed below.
 
 You need the sky130A PDK (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`),
 KLayout, the tools listed in [tools/README.rst](tools/README.rst), Python 3
-with NumPy, SciPy and pytest, Verilator, and the sign-off command `signoff`, which
+with NumPy, SciPy and pytest, Verilator, Yosys with SymbiYosys, and the sign-off command `signoff`, which
 judges every target above. How each tool serves each step is given in
 [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the sign-off checks of design, bench, coverage and mutants, the flow through placement with its checks, the equivalence proof of the placed netlist, the early sign-off, scan shift and four-state reset |
+| `make ci` | the test command: model tests, the sign-off checks of design, bench, coverage and mutants, the flow through placement with its checks, the equivalence proof of the placed netlist, the early sign-off, scan shift, four-state reset and the unit proofs of the surviving mutant |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/flow/` |
 | `make cts`, `make route`, `make final` | clock tree, routing with decap, fill, the final DEF and the GDS |
 | `make signoff` | the layout to GDS, the project's own checks and the whole sign-off |
 | `make handoff`, `make handoff-fault` | the views for chip integration with their check, and the check on five bad views |
 | `make rc-fit`, `make rc-correlation`, `make stage-margins`, `make worst-paths` | the RC table's fit, its checks and the worst setup paths on the sign-off extraction |
 | `make timing`, `make picture`, `make picture-routed` | placed timing report, layout pictures |
+| `make mutant-proof`, `make mutant-proof-units` | the proof that the status unit's surviving mutant can't be seen at the ports, with its bad cases; the first fails while its block-level job is undecided (`tests/README.rst`) |
 | `python3 model/farrow_design.py` (`--table`, `--widths`, `--check`) | writes the Farrow coefficient package, prints the error table and the width study, or compares the package with its output |
 | `python3 model/line_error.py` | per-tone error of the model's DMT line, four taps as released against six |
 
