@@ -2,7 +2,7 @@
 # Tools that the flow and its checks need
 
 status=0
-for tool in make signoff gatesyn laypnr poppy eqcheck openroad verilator klayout python3; do
+for tool in make signoff gatesyn laypnr poppy eqcheck openroad verilator klayout yosys yosys-abc sby python3; do
   if command -v "$tool" >/dev/null; then
     echo "check_tools: $tool found"
   else
