@@ -255,6 +255,27 @@ the keep-out.
      - 0
      - 46.2%
      - ``release_1_1.rst``
+   * - W10
+     - 5c7f763
+     - W9 again on a machine with an empty build cache, SIGNOFF PASS with
+       the same figures
+     - 0 (+0.331)
+     - 0
+     - +0.094
+     - two edges by one track
+     - 0
+     - 46.2%
+     - ``release_1_1.rst``
+   * - M2
+     - e7c8e7c
+     - sign-off's mutants check with ``--seed 2``, the RTL of release 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this file, section Mutants of another draw
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that later whole runs are compared with. Run W1 wrote it, run W2R
@@ -292,7 +313,8 @@ the branch. What each brought in:
    * - 223b9d6
      - RC table with one set of layer values for every corner, resistance
        from the rules' tables, one capacitance factor
-     - RC correlation from 0.475 to 0.167 ns worst on R7
+     - RC correlation's worst difference on R7 from 0.574 ns (over the
+       limit) with the old table to 0.167 ns
    * - 42e99c1
      - record of the RC table refit
      - the cause and the check of the new table on record
@@ -305,3 +327,46 @@ was built on, so their messages stay as they are: a new message would give
 every later commit, and release 1.0 itself, a new commit name. Later side
 branches were brought onto ``main`` as plain commits, each with its own
 message.
+
+Mutants of another draw
+-----------------------
+
+Run M2 is ``signoff run signoff/tavira_tr.toml --only mutants --seed 2``
+on commit e7c8e7c, whose RTL and bench are those of release 1.1: the bench
+against a draw other than sign-off's own. It passed both bars, in 242 s on
+4 cores. Of all mutants 29 of 30 were caught (96.7%, bar 85%); of the
+control mutants 20 of 20 (bar 70%), one more being proved equivalent by
+sign-off. In each draw sign-off set one mutant aside and drew another
+(numbers 16 and 103 of ``mutants/mutants.csv``: an SRAM's read select held
+on), because it changes only a RAM's idle pins or unused reads.
+
+The one survivor, number 13, inverts the condition of the status unit's
+register ``weight_short`` (``rtl/status_unit.sv`` line 39), which holds the
+slope estimator's low-weight flag for the header word of the status
+packet: the mutant loads ``weight_low`` in every cycle but the one of
+``solve_valid``. Sign-off did not prove it equivalent and no test catches
+it. The project's proof (``make mutant-proof``, described in *Tavira-TR
+netlist checks*, section Proof of the status unit's surviving mutant) shows
+why. On the RTL of commit e7c8e7c:
+
+* the status unit and the mutant give the same outputs under three
+  conditions at their inputs: the NCO load follows ``solve_valid`` by one
+  cycle, ``weight_low`` does not change into a cycle of ``solve_valid``,
+  and two solves are at least four cycles apart (proved);
+* the loop filter keeps the first and the slope estimator the second,
+  whatever their inputs (proved);
+* the block keeps the third: undecided by the prover; no violation in a
+  bounded search of 150 cycles from reset, in which the first solve comes
+  after 32 cycles.
+
+Without the third condition the mutant can be seen: a solve three cycles
+after the one before starts a packet while the last word of the previous
+one goes out, the header then leaves one cycle after the NCO load, and the
+mutant has loaded a newer ``weight_low`` by then. In the block the tone
+pipeline holds the tone link from a symbol's last tone until that
+symbol's correction, which ends with its status packet, is in effect, so
+this can't happen in operation; that argument is the design's, and the
+prover has not confirmed it.
+
+The equivalence checker gave no answer on this mutant in three runs
+(``tools/README.rst``), which is why the proof uses SymbiYosys.

@@ -121,6 +121,23 @@ Run time
 command's DRC (63 min) and LVS (33 min), which run beside its other checks.
 ``make handoff`` took 41 s.
 
+Run W10, the release rebuilt on a new machine
+---------------------------------------------
+
+Run W10 repeated W9 on a machine whose build cache was empty: ``make
+signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and ``make
+handoff-fault`` in a fresh clone of commit 5c7f763, with an empty home
+folder, on 8 threads. The verdict is again SIGNOFF PASS with the release
+bars (30 passed, 4 not applicable, record 17 of 17), with every project
+check passed (11 passed, 0 failed), the hand-off check at 0 failed and
+all five bad views failing. ``make signoff`` took 66 min 37 s, from 10:05
+to 11:12 UTC on 21 December 2026. Every figure of ``signoff.csv`` came out
+equal to W9's to the last digit that the file keeps (setup 0.331323 ns,
+hold 0.094171 ns, 109.15 mW, 42,914 cells, 2,566,986 um of wire), and so
+did the static drop (0.87361% and 0.97689%), the port registers' distance
+from the mean arrival (0.20358 ns) and the clock slew (122.04 ps). Only
+the checks' run times differ: DRC ended at 3,563 s and LVS at 1,873 s.
+
 Targets
 -------
 

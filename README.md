@@ -31,10 +31,14 @@ beside it: read-data capture clock, floorplan and keep-out on the final
 DEF, scan shift, four-state reset, RC correlation and stage margins (11
 passed, 0 failed). The hand-off views were built and checked in the same
 clone. The figures below are W9's, and equal those of run W8, which
-recorded `runs/signoff.csv` from the same layout. `runs/release_1_1.rst` is
+recorded `runs/signoff.csv` from the same layout. Run W10 repeated W9 on
+a machine with an empty build cache and gave SIGNOFF PASS again, with every
+figure the same, in 66 min 37 s. `runs/release_1_1.rst` is
 the release record, `runs/release_1_1_layouts.rst` records the layouts of
 release 1.1, and `runs/README.rst` has the table of every run. Later
-commits change records and documents only.
+commits change no input of the layout: they add records, documents, a
+model refactor that leaves every figure the same, and the proof of a
+surviving mutant with its place in `make ci`.
 
 | Worst interpolation error (dB) | fs/32 | fs/16 | fs/8 | fs/4 | 3fs/8 |
 |---|---|---|---|---|---|
@@ -115,7 +119,9 @@ stands in `signoff/pending`. The known limitations are listed below.
 * The RC table was fitted on trial layout R7 and is held on R13, where a
   refit moves its factor by 0.8%, inside the 2% for which it is kept.
 * The six merge commits of release 1.0's history keep their default
-  messages; `runs/README.rst` says what each brought in.
+  messages, which name the folder of a side branch. New messages would give
+  every later commit new names, release 1.0's 30bf9e7 and release 1.1's
+  5c7f763 among them; `runs/README.rst` says what each merge brought in.
 
 ## Using it
 
