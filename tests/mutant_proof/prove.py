@@ -172,6 +172,11 @@ def jobs(work):
                   # neither afe_clk nor afe_rst_n, and the clock gates become
                   # clock enables on core_clk.
                   "select -assert-none w:probe_solve %ci* w:afe_clk w:afe_rst_n %u %i",
+                  # The words and indexes that the head and skid registers
+                  # hold, and the bit tables' read data, are cut free: any
+                  # value in any cycle, which only adds behaviours.
+                  "cutpoint c:*head.data c:*skid.data c:*head.index c:*skid.index"
+                  " c:*bits_sram_*read_data",
                   "formalff -declockgate"]
         if free_sweep:
             # any length of the table sweep after reset, in place of 1,024 cycles
@@ -216,8 +221,9 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the jobs and their logs")
     parser.add_argument("--only", help="job names, with commas between them")
     parser.add_argument("--units", action="store_true",
-                        help="every job but spacing, which is still undecided (see tests/README.rst)")
-    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each job")
+                        help="every job but spacing, which takes about 35 minutes")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each job but spacing")
+    parser.add_argument("--spacing-timeout", type=int, default=3600, help="seconds for the spacing job")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work).resolve()
@@ -229,11 +235,12 @@ def main():
     if wanted and len(selected) != len(wanted):
         sys.exit(f"Mutant proof: FAIL, unknown job in {args.only}")
     if args.units:
-        print("Mutant proof: the spacing job is left out, so the block-level condition is not proved here")
+        print("Mutant proof: the spacing job is left out, so this run does not prove the block-level condition")
 
     failed = 0
     for name, text, expected in selected:
-        verdict, seconds = run(work, name, text, args.timeout)
+        timeout = args.spacing_timeout if name == "spacing" else args.timeout
+        verdict, seconds = run(work, name, text, timeout)
         ok = verdict == expected
         failed += not ok
         print(f"Mutant proof: {name}: {verdict} (expected {expected}), {seconds:.0f} s"
