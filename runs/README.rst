@@ -276,6 +276,17 @@ the keep-out.
      - 
      - 
      - this file, section Mutants of another draw
+   * - F1
+     - d574323
+     - ``make mutant-proof``: the M2 survivor can't be seen at the ports,
+       10 of 10 jobs as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this file, section Mutants of another draw
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that later whole runs are compared with. Run W1 wrote it, run W2R
@@ -347,7 +358,7 @@ packet: the mutant loads ``weight_low`` in every cycle but the one of
 ``solve_valid``. Sign-off did not prove it equivalent and no test catches
 it. The project's proof (``make mutant-proof``, described in *Tavira-TR
 netlist checks*, section Proof of the status unit's surviving mutant) shows
-why. On the RTL of commit e7c8e7c:
+why. On the RTL of release 1.1, which later commits leave unchanged:
 
 * the status unit and the mutant give the same outputs under three
   conditions at their inputs: the NCO load follows ``solve_valid`` by one
@@ -355,18 +366,22 @@ why. On the RTL of commit e7c8e7c:
   and two solves are at least four cycles apart (proved);
 * the loop filter keeps the first and the slope estimator the second,
   whatever their inputs (proved);
-* the block keeps the third: undecided by the prover; no violation in a
-  bounded search of 150 cycles from reset, in which the first solve comes
-  after 32 cycles.
+* the block keeps the third, whatever its ports receive (proved).
 
 Without the third condition the mutant can be seen: a solve three cycles
 after the one before starts a packet while the last word of the previous
 one goes out, the header then leaves one cycle after the NCO load, and the
-mutant has loaded a newer ``weight_low`` by then. In the block the tone
-pipeline holds the tone link from a symbol's last tone until that
-symbol's correction, which ends with its status packet, is in effect, so
-this can't happen in operation; that argument is the design's, and the
-prover has not confirmed it.
+mutant has loaded a newer ``weight_low`` by then. The block can't do that
+because the tone pipeline holds the tone link from a symbol's last tone
+until that symbol's correction, which ends with its status packet, is in
+effect.
+
+Run F1 is ``make mutant-proof`` on commit d574323: every job gave the
+verdict it must, 10 of 10, in 51 min 32 s. The ``spacing`` proof took
+2,961 s of that; a run of that job alone on the same commit, beside it,
+took 839 s. The proofs are of the RTL in functional mode after one reset
+of both domains, with the models and cuts that *Tavira-TR netlist checks*
+lists; resets in mid-run, scan mode and the netlist are outside them.
 
 The equivalence checker gave no answer on this mutant in three runs
 (``tools/README.rst``), which is why the proof uses SymbiYosys.

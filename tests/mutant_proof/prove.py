@@ -221,9 +221,9 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the jobs and their logs")
     parser.add_argument("--only", help="job names, with commas between them")
     parser.add_argument("--units", action="store_true",
-                        help="every job but spacing, which takes about 35 minutes")
+                        help="every job but spacing, which takes up to an hour")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each job but spacing")
-    parser.add_argument("--spacing-timeout", type=int, default=3600, help="seconds for the spacing job")
+    parser.add_argument("--spacing-timeout", type=int, default=7200, help="seconds for the spacing job")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work).resolve()

@@ -111,11 +111,10 @@ stands in `signoff/pending`. The known limitations are listed below.
   (5.5 nF); sign-off analyses static drop only.
 * A mutant draw other than sign-off's own (`--seed 2`, run M2) leaves one
   survivor of 30, on the status unit's low-weight flag, which no test
-  catches. It is proved to give the same outputs as the design under three
-  conditions at the status unit's inputs, two of which are proved on the
-  units that keep them; the third, that two solves come at least four
-  cycles apart, is undecided at block level and rests on the design of the
-  tone link's hold and a bounded search of 150 cycles (`tests/README.rst`).
+  catches. Run F1 proved that it can't be seen at the ports, on the RTL in
+  functional mode after one reset, with the SRAMs' read data free and the
+  clock gates taken as enables; mid-run resets and the netlist are not
+  covered by that proof (`tests/README.rst`).
 * The RC table was fitted on trial layout R7 and is held on R13, where a
   refit moves its factor by 0.8%, inside the 2% for which it is kept.
 * The six merge commits of release 1.0's history keep their default
@@ -140,7 +139,7 @@ judges every target above. How each tool serves each step is given in
 | `make handoff`, `make handoff-fault` | the views for chip integration with their check, and the check on five bad views |
 | `make rc-fit`, `make rc-correlation`, `make stage-margins`, `make worst-paths` | the RC table's fit, its checks and the worst setup paths on the sign-off extraction |
 | `make timing`, `make picture`, `make picture-routed` | placed timing report, layout pictures |
-| `make mutant-proof`, `make mutant-proof-units` | the proof that the status unit's surviving mutant can't be seen at the ports, with its bad cases; the first fails while its block-level job is undecided (`tests/README.rst`) |
+| `make mutant-proof`, `make mutant-proof-units` | the proof that the status unit's surviving mutant can't be seen at the ports, with its bad cases (up to an hour), and the same without its block-level job (under 3 minutes, in `make ci`) |
 | `python3 model/farrow_design.py` (`--table`, `--widths`, `--check`) | writes the Farrow coefficient package, prints the error table and the width study, or compares the package with its output |
 | `python3 model/line_error.py` | per-tone error of the model's DMT line, four taps as released against six |
 
