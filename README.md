@@ -112,9 +112,10 @@ stands in `signoff/pending`. The known limitations are listed below.
 * A mutant draw other than sign-off's own (`--seed 2`, run M2) leaves one
   survivor of 30, on the status unit's low-weight flag, which no test
   catches. Run F1 proved that it can't be seen at the ports, on the RTL in
-  functional mode after one reset, with the SRAMs' read data free and the
-  clock gates taken as enables; mid-run resets and the netlist are not
-  covered by that proof (`tests/README.rst`).
+  functional mode after one reset, with the SRAMs' read data and the tone
+  pipeline's head and skid words and indexes left free and the clock gates
+  taken as enables; mid-run resets and the netlist are not covered by that
+  proof (`tests/README.rst`).
 * The RC table was fitted on trial layout R7 and is held on R13, where a
   refit moves its factor by 0.8%, inside the 2% for which it is kept.
 * The six merge commits of release 1.0's history keep their default
