@@ -200,136 +200,113 @@ module slope_estimator (
     end
   end
 
-  // One multiplier datapath forms A - B, where A = a_factor * a_data and
-  // B = b_factor * b_data, in three passes:
-  //   denominator  D = W * Skk - Sk * Sk
-  //   numerator    N = W * Skp - Sk * Sp
-  //   scaling      N * R + 2**(e-11) as R * N[59:32] * 2**32 + R * N[31:0],
-  //                the rounding half of rnd() included.
-  // A valid solve has D >= 2**16, so e >= 16 and the final shift by e - 10
-  // is always a right shift with rounding.
+  // The solve runs on one multiplier of 17 by 35 bits and one accumulator,
+  // in passes of one product each. The products of the index sums that D
+  // needs run as soon as those sums are final, so that the reciprocal is
+  // ready well before N. N follows the last accumulation, its low 34 bits
+  // are final one pass before the rest, and the two products of N by R
+  // follow at once. The rounding half of rnd() is the start value of N * R.
+  //   D = W * Skk[33:0] + W * Skk[36:34] * 2**34 - Sk[16:0] * Sk - Sk[25:17] * Sk * 2**17
+  //   N = W * Skp[33:0] - Sk[16:0] * Sp - Sk[25:17] * Sp * 2**17 + W * Skp[43:34] * 2**34
+  //   X = 2**(s-1) + R * N[33:0] + R * N[59:34] * 2**34,  s = e - 10
+  // A valid solve has D >= 2**16, so e >= 16 and s >= 6.
 
-  localparam logic [1:0] PASS_DENOMINATOR = 2'd0;
-  localparam logic [1:0] PASS_NUMERATOR   = 2'd1;
-  localparam logic [1:0] PASS_SCALING     = 2'd2;
+  localparam int PASS_D1 = 0;
+  localparam int PASS_D2 = 1;
+  localparam int PASS_D3 = 2;
+  localparam int PASS_D4 = 3;
+  localparam int PASS_N1 = 4;
+  localparam int PASS_N2 = 5;
+  localparam int PASS_N3 = 6;
+  localparam int PASS_N4 = 7;
+  localparam int PASS_X1 = 8;
+  localparam int PASS_X2 = 9;
+  localparam int PASSES  = 10;
 
-  logic               numerator_due;
-  logic               scaling_due;
-  logic               pass_start;
-  logic [1:0]         pass_next;
-  logic [16:0]        a_factor;
-  logic signed [43:0] a_data;
-  logic [25:0]        b_factor;
-  logic signed [32:0] b_data;
+  logic                numerator_due;
+  logic [2:0]          denominator_steps;
+  logic [4:0]          numerator_steps;
+  logic [PASSES-1:0]   pass;
+  logic [PASSES-1:0]   step;
+  logic                pass_active;
 
-  logic               pass_valid;
-  logic [1:0]         pass;
-  logic signed [52:0] a_high;
-  logic signed [51:0] a_low;
-  logic signed [41:0] b_high;
-  logic signed [41:0] b_mid;
-  logic signed [40:0] b_low;
+  logic [16:0]         factor;
+  logic signed [34:0]  operand;
+  logic signed [51:0]  product;
 
-  logic signed [76:0] a_high_row;
-  logic signed [76:0] a_low_row;
-  logic signed [76:0] b_high_row;
-  logic signed [76:0] b_mid_row;
-  logic signed [76:0] b_low_row;
-  logic               subtract;
-  logic signed [76:0] round_bias;
-  logic signed [76:0] bias;
+  logic signed [60:0]  total;
+  logic signed [77:0]  base;
+  logic signed [77:0]  addend;
+  logic                subtract;
+  logic signed [77:0]  total_next;
 
-  logic               combined_valid;
-  logic [1:0]         combined_pass;
-  logic signed [76:0] combined;
+  logic [5:0]          drift_shift;
+  logic [16:0]         inverse;
 
-  logic [5:0]         drift_shift;
-  logic [16:0]        inverse;
-
-  // The denominator is taken as soon as the index sums are final, while the
-  // last update is still in flight. The numerator follows the last phase
-  // and the scaling follows the numerator.
+  // pass sequence
   assign numerator_due = update_final[UPDATE_LATENCY-1];
-  assign scaling_due   = combined_valid && (combined_pass == PASS_NUMERATOR);
-  assign pass_start    = early_final[1] || numerator_due || scaling_due;
 
-  always_comb begin
-    if (scaling_due) begin
-      pass_next = PASS_SCALING;
-      a_factor  = inverse;
-      a_data    = 44'($signed(combined[59:32]));
-      b_factor  = 26'(inverse);
-      b_data    = {1'b0, combined[31:0]};
-    end else if (numerator_due) begin
-      pass_next = PASS_NUMERATOR;
-      a_factor  = 17'(sum_w);
-      a_data    = sum_kp;
-      b_factor  = sum_k;
-      b_data    = sum_p;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      denominator_steps <= '0;
+      numerator_steps   <= '0;
+      step              <= '0;
     end else begin
-      pass_next = PASS_DENOMINATOR;
-      a_factor  = 17'(sum_w);
-      a_data    = 44'(sum_kk);
-      b_factor  = sum_k;
-      b_data    = 33'(sum_k);
+      denominator_steps <= {denominator_steps[1:0], early_final[1]};
+      numerator_steps   <= {numerator_steps[3:0], numerator_due};
+      step              <= pass;
     end
   end
 
-  // partial products, split to fit the cycle
-  assign gate_enable[GATE_PASS] = pass_start;
+  assign pass = {numerator_steps[4:0], numerator_due, denominator_steps[2:0], early_final[1]};
+  assign pass_active = |pass;
+
+  // Select the operands of each pass. The selection is an AND-OR, so that
+  // both operands rest at zero between passes and the multiplier stays
+  // still while the sums move.
+  assign factor = ({17{pass[PASS_D1] | pass[PASS_D2] | pass[PASS_N1] | pass[PASS_N4]}} & 17'(sum_w))
+                | ({17{pass[PASS_D3] | pass[PASS_N2]}} & sum_k[16:0])
+                | ({17{pass[PASS_D4] | pass[PASS_N3]}} & 17'(sum_k[25:17]))
+                | ({17{pass[PASS_X1] | pass[PASS_X2]}} & inverse);
+
+  assign operand = ({35{pass[PASS_D1]}} & {1'b0, sum_kk[33:0]})
+                 | ({35{pass[PASS_D2]}} & 35'(sum_kk[36:34]))
+                 | ({35{pass[PASS_D3] | pass[PASS_D4]}} & 35'(sum_k))
+                 | ({35{pass[PASS_N1]}} & {1'b0, sum_kp[33:0]})
+                 | ({35{pass[PASS_N2] | pass[PASS_N3]}} & 35'(sum_p))
+                 | ({35{pass[PASS_N4]}} & 35'($signed(sum_kp[43:34])))
+                 | ({35{pass[PASS_X1]}} & {1'b0, total[33:0]})
+                 | ({35{pass[PASS_X2]}} & 35'($signed(total[59:34])));
+
+  // multiply
+  assign gate_enable[GATE_PASS] = pass_active;
 
   always_ff @(posedge gated_clk[GATE_PASS]) begin
-    a_high <= 53'($signed({1'b0, a_factor[16:8]}) * a_data);
-    a_low  <= 52'($signed({1'b0, a_factor[7:0]}) * a_data);
-    b_high <= 42'($signed({1'b0, b_factor[25:17]}) * b_data);
-    b_mid  <= 42'($signed({1'b0, b_factor[16:8]}) * b_data);
-    b_low  <= 41'($signed({1'b0, b_factor[7:0]}) * b_data);
+    product <= 52'($signed({1'b0, factor}) * operand);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_valid <= 1'b0;
-      pass       <= PASS_DENOMINATOR;
-    end else begin
-      pass_valid <= pass_start;
-      if (pass_start) begin
-        pass <= pass_next;
-      end
-    end
-  end
+  // Add the product at its weight. The first pass of D and of N loads the
+  // accumulator, the first of X loads the rounding half, and the last of X
+  // is taken from the sum without being stored.
+  assign base = (step[PASS_D1] || step[PASS_N1]) ? 78'sd0
+              : step[PASS_X1]                   ? 78'sd1 <<< (drift_shift - 6'd1)
+              :                                   78'(total);
 
-  // The numerator has taken the sums, so clear them for the next symbol.
-  assign clear = pass_valid && (pass == PASS_NUMERATOR);
+  assign addend = (step[PASS_D4] || step[PASS_N3])                  ? 78'(product) <<< 17
+                : (step[PASS_D2] || step[PASS_N4] || step[PASS_X2]) ? 78'(product) <<< 34
+                :                                                     78'(product);
 
-  // Add the parts. B is subtracted by inverting its rows and adding one for
-  // each, and the scaling pass moves A up by 32 bits and adds the rounding.
-  assign subtract   = (pass != PASS_SCALING);
-  assign round_bias = 77'sd1 <<< (drift_shift - 6'd1);
-  assign bias       = subtract ? 77'sd3 : round_bias;
+  assign subtract   = step[PASS_D3] || step[PASS_D4] || step[PASS_N2] || step[PASS_N3];
+  assign total_next = base + (addend ^ {78{subtract}}) + 78'(subtract);
 
-  assign a_high_row = subtract ? 77'(a_high) <<< 8 : 77'(a_high) <<< 40;
-  assign a_low_row  = subtract ? 77'(a_low) : 77'(a_low) <<< 32;
-  assign b_high_row = (77'(b_high) <<< 17) ^ {77{subtract}};
-  assign b_mid_row  = (77'(b_mid) <<< 8) ^ {77{subtract}};
-  assign b_low_row  = 77'(b_low) ^ {77{subtract}};
-
-  assign gate_enable[GATE_COMBINED] = pass_valid;
+  assign gate_enable[GATE_COMBINED] = |step[PASS_X1:PASS_D1];
 
   always_ff @(posedge gated_clk[GATE_COMBINED]) begin
-    combined <= a_high_row + a_low_row + b_high_row + b_mid_row + b_low_row + bias;
+    total <= total_next[60:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      combined_valid <= 1'b0;
-      combined_pass  <= PASS_DENOMINATOR;
-    end else begin
-      combined_valid <= pass_valid;
-      if (pass_valid) begin
-        combined_pass <= pass;
-      end
-    end
-  end
+  // The last pass of N has read the sums, so clear them for the next symbol.
+  assign clear = pass[PASS_X1];
 
   // Take the exponent, minimums and reciprocal of the denominator. Only a
   // valid solve reports a drift, so the leading one is sought from bit 16 up.
@@ -341,8 +318,17 @@ module slope_estimator (
   logic [15:0] mantissa;
   logic        divider_busy;
 
-  assign denominator_taken = combined_valid && (combined_pass == PASS_DENOMINATOR);
-  assign denominator       = combined[51:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      denominator_taken <= 1'b0;
+      denominator_ready <= 1'b0;
+    end else begin
+      denominator_taken <= step[PASS_D4];
+      denominator_ready <= denominator_taken;
+    end
+  end
+
+  assign denominator = total[51:0];
 
   // find the leading one
   always_comb begin
@@ -356,14 +342,6 @@ module slope_estimator (
 
   // shift the leading one to bit 15
   assign normalized = 16'(denominator >> (leading - 6'd15));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      denominator_ready <= 1'b0;
-    end else begin
-      denominator_ready <= denominator_taken;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (denominator_taken) begin
@@ -384,12 +362,14 @@ module slope_estimator (
   );
 
   logic               delta_due;
+  logic signed [76:0] drift;
   logic signed [76:0] shifted;
   logic               overflow;
 
   // shift by e - 10 and saturate
-  assign delta_due = combined_valid && (combined_pass == PASS_SCALING);
-  assign shifted   = combined >>> drift_shift;
+  assign delta_due = step[PASS_X2];
+  assign drift     = total_next[76:0];
+  assign shifted   = drift >>> drift_shift;
   assign overflow  = (shifted[76:31] != {46{shifted[31]}});
 
   assign gate_enable[GATE_DELTA] = delta_due;
@@ -413,13 +393,15 @@ module slope_estimator (
     end
   end
 
-  // The reciprocal must be ready before the numerator reaches it, and the
-  // next symbol may not start before the sums are cleared. Both are checked
-  // only out of reset, where every register is known.
+  // The passes of D and of N never meet, the reciprocal is ready before N
+  // reaches it, and the next symbol may not start before the sums are
+  // cleared. They are checked only out of reset, where every register is
+  // known.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      reciprocal_ready: assert (!(scaling_due && divider_busy));
+      passes_apart: assert ($onehot0(pass));
+      reciprocal_ready: assert (!((pass[PASS_X1] || pass[PASS_X2]) && divider_busy));
       clear_alone: assert (!(clear && (early_taken || phase_valid)));
     end
   end
