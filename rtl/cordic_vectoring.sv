@@ -10,10 +10,11 @@ module cordic_vectoring #(
   input  logic                 in_valid,
   input  logic signed [32:0]   in_real,
   input  logic signed [32:0]   in_imag,
+  input  logic [3:0]           in_weight,
   input  logic [TAG_WIDTH-1:0] in_tag,
 
   output logic                 out_valid,
-  output logic signed [18:0]   out_phase,
+  output logic signed [22:0]   out_weighted,
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
@@ -24,6 +25,9 @@ module cordic_vectoring #(
   // terms are cut to that width. The angle is not wrapped: it reaches
   // +-138265 near a half turn and for a tiny z, so it takes 19 bits.
   localparam int STAGES = 7;
+
+  // The weight travels with the tag.
+  localparam int CARRIED = TAG_WIDTH + 4;
 
   localparam logic signed [18:0] ATAN [15] = '{
     19'sd32768, 19'sd19344, 19'sd10221, 19'sd5188, 19'sd2604, 19'sd1303, 19'sd652, 19'sd326,
@@ -45,7 +49,7 @@ module cordic_vectoring #(
   logic signed [25:0]   x [STAGES];
   logic signed [25:0]   y [STAGES];
   logic signed [18:0]   angle [2:STAGES-1];
-  logic [TAG_WIDTH-1:0] tag [STAGES];
+  logic [CARRIED-1:0]   tag [STAGES];
   logic [STAGES-1:0]    valid;
   logic [STAGES:0]      stage_clk;
 
@@ -120,13 +124,13 @@ module cordic_vectoring #(
     logic signed [25:0]           x_next;
     logic signed [WIDTH_NEXT-1:0] y_next;
     logic signed [WIDTH_NEXT-1:0] y_reg;
-    logic [TAG_WIDTH-1:0]         tag_next;
-    logic [TAG_WIDTH-1:0]         tag_reg;
+    logic [CARRIED-1:0]           tag_next;
+    logic [CARRIED-1:0]           tag_reg;
 
     if (stage == 0) begin : g_start
       assign x_next   = x_first;
       assign y_next   = y_first;
-      assign tag_next = in_tag;
+      assign tag_next = {in_weight, in_tag};
 
       always_ff @(posedge stage_clk[stage]) begin
         quadrant <= {left, down};
@@ -225,7 +229,7 @@ module cordic_vectoring #(
   logic signed [18:0] phase;
   logic               up_13;
   logic               up_14;
-  logic [17:0]        phase_reg;
+  logic [3:0]         weight;
 
   assign up_13    = (y[STAGES-1] >= 0);
   assign y_14     = up_13 ? 13'(y[STAGES-1]) - 13'(x[STAGES-1] >>> 13)
@@ -234,11 +238,12 @@ module cordic_vectoring #(
   assign angle_14 = angle[STAGES-1] + (up_13 ? ATAN[13] : -ATAN[13]);
   assign phase    = up_14 ? angle_14 + ATAN[14] : angle_14 - ATAN[14];
 
-  always_ff @(posedge stage_clk[STAGES]) begin
-    phase_reg <= 18'(phase >>> 1);
-    out_tag   <= tag[STAGES-1];
-  end
+  // weight the phase
+  assign weight = tag[STAGES-1][CARRIED-1:TAG_WIDTH];
 
-  assign out_phase = {phase_reg, angle_odd(14)};
+  always_ff @(posedge stage_clk[STAGES]) begin
+    out_weighted <= 23'($signed({1'b0, weight}) * phase);
+    out_tag      <= tag[STAGES-1][TAG_WIDTH-1:0];
+  end
 
 endmodule

@@ -114,8 +114,7 @@ module slope_estimator (
   logic signed [31:0] product_ii;
   logic signed [31:0] product_ir;
   logic signed [31:0] product_ri;
-  logic [14:0]        update_wk;
-  logic [18:0]        product_tag;
+  logic [14:0]        product_tag;
   logic signed [15:0] new_real;
   logic signed [15:0] new_imag;
   logic signed [15:0] old_real;
@@ -124,10 +123,8 @@ module slope_estimator (
   logic signed [32:0] change_imag;
 
   logic               phase_valid;
-  logic signed [18:0] phase;
-  logic [18:0]        phase_tag;
-  logic [3:0]         phase_w;
-  logic [14:0]        phase_wk;
+  logic signed [22:0] weighted_phase;
+  logic [10:0]        phase_index;
 
   logic [UPDATE_LATENCY-1:0] update_final;
 
@@ -137,10 +134,10 @@ module slope_estimator (
   // products of z = C_new * conj(C_old)
   assign new_real = update_coef_new[31:16];
   assign new_imag = update_coef_new[15:0];
-  assign old_real = update_coef_old[31:16];
-  assign old_imag = update_coef_old[15:0];
-
-  assign update_wk = update_weight * update_index;
+  // Hold the old coefficient's parts at zero for a tone without an update,
+  // so that the products don't move.
+  assign old_real = update_valid ? update_coef_old[31:16] : 16'sd0;
+  assign old_imag = update_valid ? update_coef_old[15:0] : 16'sd0;
 
   assign gate_enable[GATE_PRODUCT] = update_valid;
 
@@ -149,7 +146,7 @@ module slope_estimator (
     product_ii  <= new_imag * old_imag;
     product_ir  <= new_imag * old_real;
     product_ri  <= new_real * old_imag;
-    product_tag <= {update_wk, update_weight};
+    product_tag <= {update_index, update_weight};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,22 +164,20 @@ module slope_estimator (
   assign change_imag = 33'(product_ir) - 33'(product_ri);
 
   cordic_vectoring #(
-    .TAG_WIDTH (19)
+    .TAG_WIDTH (11)
   ) u_cordic (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (product_valid),
-    .in_real   (change_real),
-    .in_imag   (change_imag),
-    .in_tag    (product_tag),
-    .out_valid (phase_valid),
-    .out_phase (phase),
-    .out_tag   (phase_tag)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (product_valid),
+    .in_real      (change_real),
+    .in_imag      (change_imag),
+    .in_weight    (product_tag[3:0]),
+    .in_tag       (product_tag[14:4]),
+    .out_valid    (phase_valid),
+    .out_weighted (weighted_phase),
+    .out_tag      (phase_index)
   );
-
-  assign phase_wk = phase_tag[18:4];
-  assign phase_w  = phase_tag[3:0];
 
   // accumulate
   assign gate_enable[GATE_PHASE] = phase_valid || clear;
@@ -195,8 +190,8 @@ module slope_estimator (
       sum_p  <= '0;
       sum_kp <= '0;
     end else begin
-      sum_p  <= sum_p + 33'($signed({1'b0, phase_w}) * phase);
-      sum_kp <= sum_kp + 44'($signed({1'b0, phase_wk}) * phase);
+      sum_p  <= sum_p + 33'(weighted_phase);
+      sum_kp <= sum_kp + 44'($signed({1'b0, phase_index}) * weighted_phase);
     end
   end
 
@@ -365,12 +360,24 @@ module slope_estimator (
   logic signed [76:0] drift;
   logic signed [76:0] shifted;
   logic               overflow;
+  logic [76:0]        drift_high;
+  logic [76:0]        above_output;
 
   // shift by e - 10 and saturate
   assign delta_due = step[PASS_X2];
   assign drift     = total_next[76:0];
   assign shifted   = drift >>> drift_shift;
-  assign overflow  = (shifted[76:31] != {46{shifted[31]}});
+
+  // The shifted drift overflows where a bit above the output's sign bit
+  // differs from the sign.
+  assign drift_high = drift ^ {77{drift[76]}};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 77; bit_index++) begin
+      above_output[bit_index] = (bit_index > int'(drift_shift) + 31);
+    end
+  end
+  assign overflow  = |(drift_high & above_output);
 
   assign gate_enable[GATE_DELTA] = delta_due;
 
@@ -379,7 +386,7 @@ module slope_estimator (
     if (weight_low || denom_low) begin
       solve_delta <= 32'd0;
     end else if (overflow) begin
-      solve_delta <= shifted[76] ? 32'h80000000 : 32'h7fffffff;
+      solve_delta <= drift[76] ? 32'h80000000 : 32'h7fffffff;
     end else begin
       solve_delta <= shifted[31:0];
     end
