@@ -54,7 +54,7 @@ module slope_estimator (
   // index sums from the early slots
 
   logic        early_taken;
-  logic [1:0]  early_final;
+  logic        early_final;
   logic [3:0]  early_w;
   logic [14:0] early_wk;
   logic [20:0] early_square;
@@ -81,10 +81,10 @@ module slope_estimator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_taken <= 1'b0;
-      early_final <= 2'd0;
+      early_final <= 1'b0;
     end else begin
       early_taken <= early_valid;
-      early_final <= {early_final[0], early_last};
+      early_final <= early_last;
     end
   end
 
@@ -126,7 +126,7 @@ module slope_estimator (
   logic signed [22:0] weighted_phase;
   logic [10:0]        phase_index;
 
-  logic [UPDATE_LATENCY-1:0] update_final;
+  logic [UPDATE_LATENCY-2:0] update_final;
 
   logic signed [32:0] sum_p;
   logic signed [43:0] sum_kp;
@@ -155,7 +155,7 @@ module slope_estimator (
       update_final  <= '0;
     end else begin
       product_valid <= update_valid;
-      update_final  <= {update_final[UPDATE_LATENCY-2:0], update_last};
+      update_final  <= {update_final[UPDATE_LATENCY-3:0], update_last};
     end
   end
 
@@ -218,9 +218,25 @@ module slope_estimator (
   localparam int PASS_X2 = 9;
   localparam int PASSES  = 10;
 
-  logic                numerator_due;
-  logic [2:0]          denominator_steps;
-  logic [4:0]          numerator_steps;
+  typedef enum logic [3:0] {
+    SOLVE_IDLE,
+    SOLVE_D1,
+    SOLVE_D2,
+    SOLVE_D3,
+    SOLVE_D4,
+    SOLVE_D_ADD,
+    SOLVE_D_TAKE,
+    SOLVE_WAIT,
+    SOLVE_N1,
+    SOLVE_N2,
+    SOLVE_N3,
+    SOLVE_N4,
+    SOLVE_X1,
+    SOLVE_X2,
+    SOLVE_DELTA
+  } solve_state_t;
+
+  solve_state_t        solve_state;
   logic [PASSES-1:0]   pass;
   logic [PASSES-1:0]   step;
   logic                pass_active;
@@ -238,23 +254,48 @@ module slope_estimator (
   logic [5:0]          drift_shift;
   logic [16:0]         inverse;
 
-  // pass sequence
-  assign numerator_due = update_final[UPDATE_LATENCY-1];
-
+  // Step through the passes. D starts two cycles after the last early
+  // slot, when the index sums are final, and N starts when the last
+  // update has been accumulated. Either may start from rest or while the
+  // solve waits between the two.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      denominator_steps <= '0;
-      numerator_steps   <= '0;
-      step              <= '0;
+      solve_state <= SOLVE_IDLE;
     end else begin
-      denominator_steps <= {denominator_steps[1:0], early_final[1]};
-      numerator_steps   <= {numerator_steps[3:0], numerator_due};
-      step              <= pass;
+      case (solve_state)
+        SOLVE_IDLE, SOLVE_WAIT: begin
+          if (update_final[UPDATE_LATENCY-2]) begin
+            solve_state <= SOLVE_N1;
+          end else if (early_final) begin
+            solve_state <= SOLVE_D1;
+          end
+        end
+        SOLVE_D_TAKE: solve_state <= SOLVE_WAIT;
+        SOLVE_DELTA:  solve_state <= SOLVE_IDLE;
+        default:      solve_state <= solve_state_t'(solve_state + 4'd1);
+      endcase
     end
   end
 
-  assign pass = {numerator_steps[4:0], numerator_due, denominator_steps[2:0], early_final[1]};
+  assign pass[PASS_D1] = (solve_state == SOLVE_D1);
+  assign pass[PASS_D2] = (solve_state == SOLVE_D2);
+  assign pass[PASS_D3] = (solve_state == SOLVE_D3);
+  assign pass[PASS_D4] = (solve_state == SOLVE_D4);
+  assign pass[PASS_N1] = (solve_state == SOLVE_N1);
+  assign pass[PASS_N2] = (solve_state == SOLVE_N2);
+  assign pass[PASS_N3] = (solve_state == SOLVE_N3);
+  assign pass[PASS_N4] = (solve_state == SOLVE_N4);
+  assign pass[PASS_X1] = (solve_state == SOLVE_X1);
+  assign pass[PASS_X2] = (solve_state == SOLVE_X2);
   assign pass_active = |pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= pass;
+    end
+  end
 
   // Select the operands of each pass. The selection is an AND-OR, so that
   // both operands rest at zero between passes and the multiplier stays
@@ -313,12 +354,12 @@ module slope_estimator (
   logic [15:0] mantissa;
   logic        divider_busy;
 
+  assign denominator_taken = (solve_state == SOLVE_D_TAKE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      denominator_taken <= 1'b0;
       denominator_ready <= 1'b0;
     end else begin
-      denominator_taken <= step[PASS_D4];
       denominator_ready <= denominator_taken;
     end
   end
@@ -364,7 +405,7 @@ module slope_estimator (
   logic [76:0]        above_output;
 
   // shift by e - 10 and saturate
-  assign delta_due = step[PASS_X2];
+  assign delta_due = (solve_state == SOLVE_DELTA);
   assign drift     = total_next[76:0];
   assign shifted   = drift >>> drift_shift;
 
@@ -400,14 +441,13 @@ module slope_estimator (
     end
   end
 
-  // The passes of D and of N never meet, the reciprocal is ready before N
-  // reaches it, and the next symbol may not start before the sums are
-  // cleared. They are checked only out of reset, where every register is
-  // known.
+  // N starts only after D, the reciprocal is ready before N reaches it,
+  // and the next symbol may not start before the sums are cleared. They
+  // are checked only out of reset, where every register is known.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      passes_apart: assert ($onehot0(pass));
+      denominator_first: assert (!(update_final[UPDATE_LATENCY-2] && solve_state != SOLVE_WAIT));
       reciprocal_ready: assert (!((pass[PASS_X1] || pass[PASS_X2]) && divider_busy));
       clear_alone: assert (!(clear && (early_taken || phase_valid)));
     end
