@@ -54,6 +54,10 @@ RUN_CAPTURE_CHECK = env CHECK_DATABASE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(3)" 
 # specify paths off; the scripts fill in {files} and {top}
 SIMULATE_NETLIST = $(SIMULATOR_EXE) sim -f {files} --top {top} -nospecify --threads $(TOOL_THREADS)
 
+# A unit bench in the simulator from RTL; the scripts fill in {files},
+# {top} and {seed}
+SIMULATE_UNIT = $(SIMULATOR_EXE) sim -f {files} --top {top} --seed {seed} --threads 4
+
 # Placed timing at the slow corner
 RUN_TIMING = env TIMING_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" TIMING_DATABASE=$(1) TIMING_SDC=$(2) \
 	TIMING_RC=$(RC_FILE) TIMING_REPORT=$(3) \
