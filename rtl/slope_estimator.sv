@@ -409,13 +409,13 @@ module slope_estimator (
   assign drift     = total_next[76:0];
   assign shifted   = drift >>> drift_shift;
 
-  // The shifted drift overflows where a bit above the output's sign bit
-  // differs from the sign.
+  // The shifted drift overflows where a bit at or above the output's sign
+  // bit differs from the sign.
   assign drift_high = drift ^ {77{drift[76]}};
 
   always_comb begin
     for (int bit_index = 0; bit_index < 77; bit_index++) begin
-      above_output[bit_index] = (bit_index > int'(drift_shift) + 31);
+      above_output[bit_index] = (bit_index >= int'(drift_shift) + 31);
     end
   end
   assign overflow  = |(drift_high & above_output);
