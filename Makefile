@@ -23,7 +23,7 @@ help:
 	@echo "make final            final database, DEF, netlist and GDS, with the capture clock check"
 	@echo "make signoff          the project's own checks and the whole sign-off on the final layout"
 	@echo "make floorplan-final  the floorplan check on the final DEF too, keep-out obstructions included"
-	@echo "make ci               the model tests, ci-signoff, ci-flow, ci-equivalence, ci-early, the netlist checks and the unit proofs, as CI runs them"
+	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks and the unit proofs, as CI runs them"
 	@echo "make timing           placed setup timing with the worst paths"
 	@echo "make picture          layout picture of the placed design under runs/"
 	@echo "make picture-routed   layout picture of the routed design with its supply straps, pins and keep-out under runs/"
@@ -261,7 +261,7 @@ signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(RESULTS)/6_final.odb
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	@passed=0; failed=0; \
-	for step in ci-model ci-signoff ci-flow ci-equivalence ci-early scan-shift xcheck mutant-proof-units; do \
+	for step in ci-model ci-signoff estimator-bench estimator-bench-fault ci-flow ci-equivalence ci-early scan-shift xcheck mutant-proof-units; do \
 	  echo "CI step: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
@@ -322,6 +322,9 @@ include tests/tests.mk
 
 # RC correlation and stage margins, on the sign-off run's extraction
 include tests/timing.mk
+
+# The slope estimator against release 1.1's, with its bad copies
+include tests/estimator/estimator.mk
 
 # Hand-off views for chip integration
 include tools/handoff.mk
