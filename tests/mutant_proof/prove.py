@@ -194,7 +194,10 @@ def jobs(work):
         ("status-block", status(miter, block), "FAIL"),
         ("slope-always", slope_job(always), "FAIL"),
         ("spacing-unreset", spacing_job(unreset, "bmc", "smtbmc yices", 8), "FAIL"),
-        ("spacing-silent", spacing_job(silent, "bmc", "smtbmc yices", 40, True), "FAIL"),
+        # The search finds the first solve at step 34. Its check that the
+        # assumptions hold at each step took minutes a step from step 25 on,
+        # and a counterexample shows them satisfiable, so it is left out.
+        ("spacing-silent", spacing_job(silent, "bmc", "smtbmc --nopresat yices", 40, True), "FAIL"),
     ]
 
 
