@@ -23,13 +23,13 @@ help:
 	@echo "make final            final database, DEF, netlist and GDS, with the capture clock check"
 	@echo "make signoff          the project's own checks and the whole sign-off on the final layout"
 	@echo "make floorplan-final  the floorplan check on the final DEF too, keep-out obstructions included"
-	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks and the unit proofs, as CI runs them"
+	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks and the proof of the surviving mutant, as CI runs them"
 	@echo "make timing           placed setup timing with the worst paths"
 	@echo "make picture          layout picture of the placed design under runs/"
 	@echo "make picture-routed   layout picture of the routed design with its supply straps, pins and keep-out under runs/"
 	@echo "make handoff          hand-off views for chip integration in build/handoff/views, with their check"
 	@echo "make mutant-proof     the proof that the status unit's surviving mutant can't be seen at the ports, with its bad cases"
-	@echo "make mutant-proof-units  the same without the block-level job, which takes up to an hour"
+	@echo "make mutant-proof-units  the same without the block-level spacing job"
 	@echo "make handoff-fault    the hand-off check on five bad views (a lost pin, shapes in the keep-out corner, slow delays in the fast view), each of which must fail"
 
 # Kit
@@ -261,7 +261,7 @@ signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(RESULTS)/6_final.odb
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	@passed=0; failed=0; \
-	for step in ci-model ci-signoff estimator-bench estimator-bench-fault ci-flow ci-equivalence ci-early scan-shift xcheck mutant-proof-units; do \
+	for step in ci-model ci-signoff estimator-bench estimator-bench-fault ci-flow ci-equivalence ci-early scan-shift xcheck mutant-proof; do \
 	  echo "CI step: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \

@@ -38,8 +38,8 @@ xcheck-final: $(FINAL_NETLIST) tests/xcheck/xcheck.py tests/xcheck/xcheck_tb.sv 
 	  --simulator '$(SIMULATE_NETLIST)'
 
 # Proof that the status unit's surviving mutant can't be seen at the ports,
-# with the bad cases that must fail. The block-level spacing job takes up to
-# an hour, so the set that CI runs leaves it out.
+# with the bad cases that must fail, and the same without the block-level
+# spacing job
 MUTANT_PROOF_INPUTS = tests/mutant_proof/prove.py $(wildcard tests/mutant_proof/*.sv) $(RTL_FILES)
 mutant-proof: $(MUTANT_PROOF_INPUTS)
 	python3 tests/mutant_proof/prove.py --work $(BUILD)/mutant_proof
