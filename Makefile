@@ -28,7 +28,7 @@ help:
 	@echo "make picture          layout picture of the placed design under runs/"
 	@echo "make picture-routed   layout picture of the routed design with its supply straps, pins and keep-out under runs/"
 	@echo "make handoff          hand-off views for chip integration in build/handoff/views, with their check"
-	@echo "make mutant-proof     the proof that the status unit's surviving mutant can't be seen at the ports, with its bad cases"
+	@echo "make mutant-proof     the proofs that the surviving mutants of the status unit and the NCO can't be seen at the ports, with their bad cases"
 	@echo "make mutant-proof-units  the same without the block-level spacing job"
 	@echo "make handoff-fault    the hand-off check on five bad views (a lost pin, shapes in the keep-out corner, slow delays in the fast view), each of which must fail"
 

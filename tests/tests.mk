@@ -37,7 +37,7 @@ xcheck-final: $(FINAL_NETLIST) tests/xcheck/xcheck.py tests/xcheck/xcheck_tb.sv 
 	python3 tests/xcheck/xcheck.py --netlist $(FINAL_NETLIST) --work $(VERIFY_DIR)/xcheck_final \
 	  --simulator '$(SIMULATE_NETLIST)'
 
-# Proof that the status unit's surviving mutant can't be seen at the ports,
+# Proofs that the surviving mutants of the status unit and the NCO can't be seen at the ports,
 # with the bad cases that must fail, and the same without the block-level
 # spacing job
 MUTANT_PROOF_INPUTS = tests/mutant_proof/prove.py $(wildcard tests/mutant_proof/*.sv) $(RTL_FILES)

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Proof that the status unit's surviving mutant can't be seen at the ports.
+"""Proofs that two surviving mutants can't be seen at the ports.
 
-A draw of mutants other than sign-off's own (run M2) leaves one survivor:
-the enable of the status unit's register weight_short inverted, so that it
-loads weight_low in every cycle but that of solve_valid. This script proves,
-with SymbiYosys and ABC's property-directed reachability, that the mutant's
-outputs equal the design's:
+A draw of mutants other than sign-off's own (run M2) leaves the enable of
+the status unit's register weight_short inverted, so that it loads
+weight_low in every cycle but that of solve_valid. The seed-2 draw on
+release 1.2 also leaves the NCO's rate_now loading the rate in every
+cycle, not only with load. This script proves, with SymbiYosys and ABC's
+property-directed reachability, that each mutant's outputs equal the
+design's:
 
   status    the status unit and its mutant side by side, under three
             conditions at their inputs (equal outputs: PASS)
@@ -17,6 +19,9 @@ outputs equal the design's:
   spacing-bounded
             the same claim searched for 150 cycles from reset, with the
             table sweep cut to any length: a bounded search, not a proof
+  nco       the NCO and its mutant side by side, with the rate zero in
+            reset and changed only into a cycle of load
+  rate      the loop filter keeps that condition on nco_rate and nco_load
 
 and it runs bad cases that must fail, so that the proofs are seen to find
 a difference where there is one:
@@ -31,6 +36,10 @@ a difference where there is one:
   spacing-unreset  the block from any power-up state, with no reset, where
                    the estimator's pass registers may start with two solves
                    in flight (a bounded search of 8 steps)
+  nco-free         the NCO miter with the rate free out of reset
+  nco-unreset      the NCO miter with the rate free in reset
+  rate-gated       a loop filter whose load also waits for the previous
+                   symbol's applied flag
 
 Each job's verdict is the last line of its log; anything but the expected
 PASS or FAIL (an error, a time-out, no verdict) fails the check.
@@ -66,6 +75,24 @@ MUTANT_BLOCK = (
 )
 WHOLE_BLOCK = SOLVE_BLOCK.replace("if (solve_valid)", "if (!solve_valid)")
 
+# the NCO mutant, written from the RTL
+LOAD_BLOCK = (
+    "      if (load) begin\n"
+    "        rate_now  <= signed'(rate);\n"
+    "        jump_held <= jump_total;\n"
+    "      end else if (step) begin\n"
+    "        jump_held <= '0;\n"
+    "      end\n"
+)
+RATE_BLOCK = (
+    "      if (load) begin\n"
+    "        jump_held <= jump_total;\n"
+    "      end else if (step) begin\n"
+    "        jump_held <= '0;\n"
+    "      end\n"
+    "      rate_now <= signed'(rate);\n"
+)
+
 # cycles of the bounded search on the block
 BOUNDED_DEPTH = 150
 
@@ -81,6 +108,18 @@ def write_mutant(path, block):
     text = replace_once(text, "module status_unit (", "module status_unit_mutant (", "the module header")
     text = replace_once(text, SOLVE_BLOCK, block, "the solve registers' block")
     path.write_text(text)
+
+
+def write_nco_mutant(path):
+    text = (RTL / "resampler_nco.sv").read_text()
+    text = replace_once(text, "module resampler_nco #(", "module resampler_nco_mutant #(", "the NCO's header")
+    text = replace_once(text, LOAD_BLOCK, RATE_BLOCK, "the NCO's load block")
+    path.write_text(text)
+
+
+def write_copy(path, source, old, new, what):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(replace_once(source.read_text(), old, new, what))
 
 
 def rtl_files():
@@ -133,6 +172,19 @@ def jobs(work):
         "assume (started ? (core_rst_n && afe_rst_n) : (!core_rst_n && !afe_rst_n));",
         "assume (core_rst_n && afe_rst_n);", "the reset condition"))
 
+    nco_mutant = work / "resampler_nco_mutant.sv"
+    write_nco_mutant(nco_mutant)
+    nco_miter = HERE / "nco_miter.sv"
+    nco_free = work / "nco_free" / "nco_miter.sv"
+    write_copy(nco_free, nco_miter, "    assume (!rst_n || load || rate == past_rate);\n", "",
+               "the NCO's rate condition")
+    nco_unreset = work / "nco_unreset" / "nco_miter.sv"
+    write_copy(nco_unreset, nco_miter, "    assume (rst_n || rate == 24'd0);\n", "",
+               "the NCO's reset condition")
+    gated = work / "gated" / "loop_filter.sv"
+    write_copy(gated, RTL / "loop_filter.sv", "      nco_load <= solve_valid;\n",
+               "      nco_load <= solve_valid && applied;\n", "the NCO load")
+
     def status(miter_file, mutant_file):
         files = [RTL / "status_unit.sv", mutant_file, miter_file]
         script = ["read_slang --keep-hierarchy --top status_miter "
@@ -154,6 +206,18 @@ def jobs(work):
         files = [RTL / "loop_filter.sv", HERE / "loop_premise.sv"]
         script = ["read_slang --keep-hierarchy --top loop_premise " + " ".join(f.name for f in files),
                   "prep -top loop_premise"]
+        return sby_file("prove", False, "abc pdr", script, files)
+
+    def nco_job(miter_file):
+        files = [RTL / "resampler_nco.sv", nco_mutant, miter_file]
+        script = ["read_slang --keep-hierarchy --top nco_miter " + " ".join(f.name for f in files),
+                  "prep -top nco_miter"]
+        return sby_file("prove", False, "abc pdr", script, files)
+
+    def rate_job(filter_file):
+        files = [filter_file, HERE / "rate_premise.sv"]
+        script = ["read_slang --keep-hierarchy --top rate_premise " + " ".join(f.name for f in files),
+                  "prep -top rate_premise"]
         return sby_file("prove", False, "abc pdr", script, files)
 
     def spacing_job(top, mode="prove", engine="abc pdr", depth=None, free_sweep=False):
@@ -190,10 +254,15 @@ def jobs(work):
         ("slope", slope_job(slope), "PASS"),
         ("spacing", spacing_job(spacing), "PASS"),
         ("spacing-bounded", spacing_job(spacing, "bmc", "abc bmc3", BOUNDED_DEPTH, True), "PASS"),
+        ("nco", nco_job(nco_miter), "PASS"),
+        ("rate", rate_job(RTL / "loop_filter.sv"), "PASS"),
         ("status-overlap", status(overlap, mutant), "FAIL"),
         ("status-block", status(miter, block), "FAIL"),
         ("slope-always", slope_job(always), "FAIL"),
         ("spacing-unreset", spacing_job(unreset, "bmc", "smtbmc yices", 8), "FAIL"),
+        ("nco-free", nco_job(nco_free), "FAIL"),
+        ("nco-unreset", nco_job(nco_unreset), "FAIL"),
+        ("rate-gated", rate_job(gated), "FAIL"),
         # The search finds the first solve at step 34. Its check that the
         # assumptions hold at each step took minutes a step from step 25 on,
         # and a counterexample shows them satisfiable, so it is left out.
