@@ -175,3 +175,61 @@ specification*, section Farrow resampler).
      - ``farrow_design.py --check`` and ``--table``; the model's sine test
        through the bit-exact resampler at 4, 6 and 8 taps (-65.5 dB at
        fs/16 for six taps).
+
+Changes after release 1.1
+-------------------------
+
+Release 1.1 is commit 5c7f763. The review of release 1.1 found the slope
+estimator far above its planned size, with one-cycle multipliers that run
+once a symbol and set the block's slack, and power spent where nothing is
+computed. Release 1.2 rebuilds the estimator with its function unchanged
+at its ports (*Tavira-TR specification*, sections Slope estimator and
+Solve schedule). The breakdown of release 1.1 by unit and by part is run
+B1 in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - B1
+     - The solve forms D, N and N * R in three passes of one cycle each,
+       on five partial-product multipliers (17 by 44 and 26 by 33 bits in
+       all) and a six-input 77-bit adder, which then idle for the rest of
+       the symbol.
+     - medium
+     - Ten passes on one 17 by 35 bit multiplier and one accumulator. D
+       takes its four passes after the last early slot, and N and N * R
+       take six after the last accumulation, so the solve ends two cycles
+       later (35 of 36 cycles).
+     - The unit bench of the estimator against release 1.1 (every solve's
+       delta and flags, latency 17 against 15 cycles); the block bench;
+       mutants at the sign-off draw and at seed 2.
+   * - B2
+     - Outside its passes the solve's operand selection passes the index
+       sums to the multipliers, so they switch with every weighted tone.
+       The products of ``C_new * conj(C_old)`` switch for tones without an
+       update.
+     - medium
+     - The solve's operands are an AND-OR of the passes' selects and rest
+       at zero. The old coefficient is held at zero for a tone without an
+       update.
+     - Workload power per unit, runs B1 and B2.
+   * - B3
+     - The latency table gave 28 cycles and 8 of reserve, but the bench
+       measured 33: it left out the write-back cycle, two CORDIC stages
+       and the status packet before ``fft_tone_ready``.
+     - low
+     - The table gives the cycles of each step as the bench measures them.
+     - Assertion in every run that ``fft_tone_ready`` is high again by
+       cycle 36 after the last tone (35 measured).
+   * - B4
+     - The specification gave Sp and Skp one bit wider (s34, s45) than the
+       sums that the RTL keeps (s33, s44). Both hold 2,048 weighted tones.
+     - low
+     - The specification gives the RTL's widths.
+     - The unit bench's full symbol at the sums' widths.

@@ -203,7 +203,8 @@ synthesis gives 42,922 cells, against 43,518 for six taps with the
 released table and 43,304 for four in run S1. The new six-tap table has
 38 signed digits in its constant products against 48 for the released one,
 and its coefficients are two bits narrower (record *Release 1.1 layouts*
-in ``runs/``).
+in ``runs/``). The block of release 1.2, with the smaller slope estimator,
+comes to 38,938 cells in the flow's synthesis (section Estimator size).
 
 The Horner variable is the centred delay ``t = 2*mu - 1`` in s16.15, which
 is the top 16 bits of the NCO phase with the MSB inverted. The four branch
@@ -679,9 +680,14 @@ acceptance:
    Sp  += w * phase      Skp += w * k * phase
 
 The sums are exact for up to 2,048 weighted tones a symbol (W u15, Sk u26,
-Skk u37, Sp s34, Skp s45). A symbol with more weighted passes (repeated
+Skk u37, Sp s33, Skp s44). A symbol with more weighted passes (repeated
 indices) can wrap them, and its solve is then undefined. They are cleared
 after each solve and by the core reset.
+
+The CORDIC's last stage forms ``w * phase`` (s23), so the phase sums add
+``w * phase`` and ``k * (w * phase)``, an 11 by 23 bit product, in place
+of a product of ``w * k`` by the phase. The index sums add ``w * k`` and
+``w * (k * k)``.
 
 Solve
 ~~~~~
@@ -709,12 +715,146 @@ loses resolution, and such a tone should be given a small weight.
 ``delta`` is the timing drift of the symbol in units of 2**-32 sample
 (4,096 times the slope in turns per index). D depends only on the weights
 and indices, so its reciprocal is formed while the last update is in
-flight; after the last accumulation only N and the product remain.
+flight. After the last accumulation only N and the product by R remain
+(section Solve schedule).
 
 The minimums catch the cases in which the slope is not defined: no weight
 at all (after reset every weight is zero), a single weighted tone, and all
 weight on one index. They also catch two weighted tones at neighbouring
 indices, whose D of 1 per unit weight gives no useful slope.
+
+Solve schedule
+~~~~~~~~~~~~~~
+
+The solve runs once a symbol, so it shares one multiplier of 17 by 35 bits
+(an unsigned factor and a signed operand) and one accumulator among ten
+passes of one product each. A pass selects its factor and operand in one
+cycle and registers the product, and the next cycle adds the product, at
+its weight, to the accumulator. Both operands are zero outside a pass, so
+the multiplier does not switch while the sums change.
+
+.. list-table:: Solve passes
+   :header-rows: 1
+
+   * - Pass
+     - Factor
+     - Operand
+     - Weight
+     - Accumulator
+   * - D1
+     - W
+     - Skk[33:0]
+     - 1
+     - loaded
+   * - D2
+     - W
+     - Skk[36:34]
+     - 2**34
+     - added
+   * - D3
+     - Sk[16:0]
+     - Sk
+     - 1
+     - subtracted
+   * - D4
+     - Sk[25:17]
+     - Sk
+     - 2**17
+     - subtracted
+   * - N1
+     - W
+     - Skp[33:0]
+     - 1
+     - loaded
+   * - N2
+     - Sk[16:0]
+     - Sp
+     - 1
+     - subtracted
+   * - N3
+     - Sk[25:17]
+     - Sp
+     - 2**17
+     - subtracted
+   * - N4
+     - W
+     - Skp[43:34] (signed)
+     - 2**34
+     - added
+   * - X1
+     - R
+     - N[33:0]
+     - 1
+     - loaded with 2**(e-11)
+   * - X2
+     - R
+     - N[59:34] (signed)
+     - 2**34
+     - added, not stored
+
+D takes the passes D1 to D4 as soon as the index sums are final, two
+cycles after the last tone's early slot. D is the accumulator's low 52
+bits, and N its low 60. N4 adds only at bit 34 and above, so N[33:0] is
+final after N3 and X1 follows N4 directly. The sum of X2 is
+``N * R + 2**(e-11)``, which is shifted right by ``e - 10`` and saturated
+in the same cycle. D, e and R are ready long before X1: R is known 18
+cycles after the last tone's acceptance, and X1 runs in cycle 25.
+
+The sums are cleared in the cycle after N4, which is their last read.
+
+Estimator size
+~~~~~~~~~~~~~~
+
+The estimator takes 14,660 of the block's 38,938 cells after synthesis,
+against 17,834 in release 1.1 (runs B1 and B2 in ``runs/``). The plan gave
+it 5,500 cells, and the planned size is now the measured one.
+
+.. list-table:: Estimator cells after synthesis
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Release 1.2
+     - Duty
+   * - CORDIC, with the weighting of the phase in 1.2
+     - 5,192
+     - 5,442
+     - every update
+   * - Products of z
+     - 2,881
+     - 2,734
+     - every update
+   * - Phase sums
+     - 1,336
+     - 1,074
+     - every update
+   * - Index sums
+     - 826
+     - 859
+     - every early slot
+   * - Solve, with D's normalization, the reciprocal, the shift and the
+       control
+     - 7,599
+     - 4,551
+     - once a symbol
+
+The parts that work on every tone take 10,109 cells, so the estimator
+can't come below 10,000 cells at this arithmetic. Tones arrive at one a
+cycle, so each of these parts must finish one tone a cycle at the
+specification's widths: fifteen exact CORDIC iterations on 26-bit X and Y
+in eight stages, four 16 by 16 bit products, and the sums' 11 by 23 and
+4 by 22 bit products. Three iterations a stage, which saves two stages of
+registers, gave 4,702 cells against 4,511 with the CORDIC synthesized
+alone, and three products with pre-adders in place of four gave 2,665
+against 2,652, so neither was kept.
+
+The solve's cells are set by its latency. After the last accumulation it
+has seven cycles (table Last tone to new delay), in which N and N * R need about 2,600
+partial-product bits, so its multiplier can't be narrower than about 500
+partial-product bits a pass. The 17 by 35 bit multiplier with its
+operand selection and accumulator takes 2,396 cells, the leading one,
+normalization and reciprocal 588, and the shift and saturation with the
+last add 1,436.
 
 Loop filter
 -----------
@@ -753,20 +893,27 @@ acceptance, so every tone of the next symbol sees the same correction.
 
    * - Step
      - Cycles
-   * - Slicing, error and update of the last tone
-     - 10
-   * - CORDIC
-     - 6
-   * - Weight and accumulation
-     - 3
-   * - Solve (N and the product by R)
-     - 5
-   * - Loop filter
-     - 2
-   * - NCO load
-     - 2
-   * - Reserve
+     - Count
+   * - Issue to write-back of the last tone, with the products of z
+     - 1 to 11
+     - 11
+   * - CORDIC and weighting
+     - 12 to 19
      - 8
+   * - Accumulation
+     - 20
+     - 1
+   * - Solve (N, the product by R, shift and saturation)
+     - 21 to 27
+     - 7
+   * - Loop filter, NCO load, status packet and ready
+     - 28 to 35
+     - 8
+   * - Reserve
+     - 36
+     - 1
+
+The bench measures 35 cycles (run W11 in ``runs/``).
 
 Configuration and status
 ------------------------
