@@ -412,9 +412,11 @@ stay 66 ps from the mean arrival, well inside sign-off's 0.5 ns.
      - +0.267, +0.098 ns
 
 With the six-tap netlist of release 1.1 the same bound gave deeper trees:
-10 to 12 cells on layout R11 and 8 to 10 on R13, the release layout, whose
-registers see the clock at 3.50 ns at ``ss_100C_1v60``, with 396 ps of
-skew and the port registers 204 ps from the mean. On R11 the builder
+10 to 12 cells on layout R11 and 8 to 10 on R13, the layout of release
+1.1, whose registers see the clock at 3.50 ns at ``ss_100C_1v60``, with
+396 ps of skew and the port registers 204 ps from the mean. On R15, the
+layout of release 1.2, they see it at 3.74 ns, with 249 ps of skew and
+the port registers 133 ps from the mean. On R11 the builder
 reported its bound used up and named about 0.37 ns as a bound with room.
 A bound of 0.4 ns on the same placement (trial R12) made the tree deeper,
 10 to 13 cells with an estimated latency of 3.80 to 4.03 ns, so the bound

@@ -110,8 +110,8 @@ short nets read several times their extracted capacitance (run record *RC
 table refit*). The fit scales the rules' capacitance of met1 to met4 by one
 factor, so that the estimate of the nets on the worst paths matches their
 extraction in total. The factor was 0.961 on layout R6, 0.980 on layout R7
-(the table), 0.968 on layout R8, 0.971 on layout R9 (release 1.0) and
-0.972 on layout R13 (release 1.1).
+(the table), 0.968 on layout R8, 0.971 on layout R9 (release 1.0),
+0.972 on layout R13 (release 1.1) and 0.970 on layout R15 (release 1.2).
 
 Start your block from the rules alone, which read the nets of this block's
 worst paths 2 to 4% heavy. Delete ``rc_fit.json`` from your copy and run
@@ -256,6 +256,9 @@ missing.
    * - One factor (fitted on R7), R13, release 1.1
      - 0.150 ns
      - 0.036 ns
+   * - One factor (fitted on R7), R15, release 1.2
+     - 0.145 ns
+     - 0.033 ns
 
 Cell lists: keep them
 ---------------------

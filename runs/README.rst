@@ -287,15 +287,103 @@ the keep-out.
      - 
      - 
      - this file, section Mutants of another draw
+   * - B1
+     - 5c7f763
+     - cells and workload power by unit and estimator part, on a clean
+       rebuild of release 1.1 (SIGNOFF PASS, figures equal to W9's)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``breakdown_1_1.rst``
+   * - R14, Q14
+     - 81ac2c8
+     - GDS, estimator with the shared solve; sign-off's parasitics, slack,
+       clocks, electrical, power and drop checks, passed; RTL later found
+       to wrap a delta that should saturate
+     - 0 (+0.977)
+     - 0
+     - +0.092
+     - 
+     - 0 router markers
+     - 
+     - ``release_1_2_layouts.rst``
+   * - R15, Q15
+     - 8fc416e
+     - GDS, estimator of release 1.2; the same checks but the drop, passed
+     - 0 (+0.658)
+     - 0
+     - +0.103
+     - one edge by one track
+     - 0 router markers
+     - 45.9%
+     - ``release_1_2_layouts.rst``
+   * - E1
+     - 8fc416e
+     - ``make estimator-bench`` and ``make estimator-bench-fault``: 3,702
+       solves equal to release 1.1's on six seeds, all five changed copies
+       fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - M3, M4
+     - 8fc416e
+     - sign-off's mutants check, its own draw and ``--seed 2``, the RTL of
+       release 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - F2, F3
+     - 87fe845, a81b5ae
+     - ``make mutant-proof``: 10 of 10 jobs as expected, then 15 of 15
+       with the proof of M4's survivor in the NCO
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - W11
+     - e9d6378
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R15, SIGNOFF PASS
+     - 0 (+0.658)
+     - 0
+     - +0.103
+     - one edge by one track
+     - 0
+     - 45.9%
+     - ``release_1_2_layouts.rst``
+   * - B2
+     - 8fc416e
+     - cells and workload power by unit and estimator part on R15, with
+       W11's power inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``breakdown_1_2.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that later whole runs are compared with. Run W1 wrote it, run W2R
 renewed it from R6 with the checks that give those figures, run W4 wrote it
-again from R8, run W5 renewed it from R9, and run W8 wrote it from R13,
-the layout of release 1.1.
+again from R8, run W5 renewed it from R9, run W8 wrote it from R13,
+the layout of release 1.1, and run W11 from R15, the layout of release 1.2.
 
 Runs Q1 to Q3 are short sign-off runs on R1, R3 and R4 with ``--only``,
-described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R13
+described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R15
 with its signal wires hidden: the macros, the logic cells, the decap, the
 met4 and met5 supply straps, the pins on each edge and the keep-out, with a
 legend drawn in.
