@@ -9,19 +9,19 @@ This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-Release 1.1 (commit 5c7f763) replaces release 1.0 (commit 30bf9e7, layout
-R9). Its only functional change is the Farrow resampler, which has six taps
-with a new coefficient table in place of four (*Tavira-TR specification*,
-section Farrow resampler). The ports, clocks, modes, memories, outline,
-floorplan and power grid are those of release 1.0, but the pins lie at new
-positions along the same edges.
+Release 1.2 replaces release 1.1 (commit 5c7f763,
+layout R13). It rebuilds the slope estimator with its function unchanged
+at the ports (*Tavira-TR specification*, section Slope estimator), and the
+last tone to the new delay takes 35 cycles of the 36 allowed, against 33.
+The ports, clocks, modes, memories, outline, floorplan and power grid are
+those of release 1.1, but the pins lie at new positions along the same
+edges, and the power, the insertion delay and the input hold at the ports
+have moved.
 
-The figures below are those of layout R13, the layout of release 1.1.
-Sign-off figures come from run W8, the whole sign-off of R13 with
-``--record``, and figures read from the views come from the views of R13,
-built with ``make handoff`` from the extraction of run W8. The whole
-release run of release 1.1 (run W9, from a clean checkout) gave the same
-figures and is recorded in the run record *Release 1.1*.
+The figures below are those of layout R15, the layout of release 1.2.
+Sign-off figures come from run W11, the whole sign-off of R15 with
+``--record``, and figures read from the views come from the views of R15,
+built with ``make handoff`` from the extraction of run W11.
 
 Views
 -----
@@ -116,7 +116,7 @@ to (3,072.80, 1,920.32) in the block's coordinates. It holds the monitor's
 edges. The block has no cell, wire, strap or pin in the corner on any
 layer, and neither the LEF nor the GDS has a shape there.
 
-.. list-table:: The corner in the views of R13
+.. list-table:: The corner in the views of R15
    :header-rows: 1
 
    * - View
@@ -132,11 +132,11 @@ layer, and neither the LEF nor the GDS has a shape there.
        the corner
    * - LEF
      - every layer
-     - no pin shape in the corner. The nearest signal pins end 378.95 um
+     - no pin shape in the corner. The nearest signal pins end 344.95 um
        below it on the east edge and 1,289.74 um west of it on the north
        edge.
    * - GDS
-     - all 51 layers, 520 cells flattened
+     - all 51 layers, 532 cells flattened
      - no shape in the corner. The boundary (235/4) is the L-shaped
        footprint of the block.
 
@@ -156,8 +156,8 @@ The check prints these figures on every run, in lines such as
    LEF: met5 obstructed by 37 shapes, 180,397 um2, 3.1% of the die
    LEF: keep-out corner from (2902.8, 1750.32) to (3072.8, 1920.32), 170 um square with its halo
    PASS  LEF: no OBS or pin shape in the keep-out corner on any of its 8 layers (li1, met1, met2, met3, met4, met5, nwell, pwell)
-   LEF: east-edge signal pins end at y 1371.37, 378.95 um below the corner
-   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 520 cells flattened
+   LEF: east-edge signal pins end at y 1405.37, 344.95 um below the corner
+   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 532 cells flattened
 
 so the table can be refreshed from the release run's output.
 
@@ -167,7 +167,7 @@ Ports
 Signal pins are 0.14 um wide on met2 at the north and south edges and
 0.30 um wide on met3 at the west and east edges, and each carries its
 antenna areas in the LEF. Positions are pin centres along the edge, from
-the LEF of R13. The pin placer places the pins again on every layout, inside
+the LEF of R15. The pin placer places the pins again on every layout, inside
 a region of its edge for each group, so take them from the LEF of any later
 layout.
 
@@ -182,7 +182,7 @@ layout.
    * - West
      - ``afe_*`` (18)
      - met3
-     - 1,150.90 to 1,405.22
+     - 1,216.18 to 1,405.22
      - ``afe_clk``
    * - South
      - ``fft_smp_*`` (18)
@@ -197,12 +197,12 @@ layout.
    * - North
      - ``dm_*`` (51)
      - met2
-     - 1,544.91 to 1,612.99
+     - 1,560.55 to 1,612.99
      - ``core_clk``
    * - East
      - ``scan_*`` (24)
      - met3
-     - 515.78 to 1,371.22
+     - 515.78 to 1,405.22
      - ``afe_clk`` for chain 0, otherwise ``core_clk``
 
 The block was signed off to the budgets below, in two modes. Each budget is
@@ -256,43 +256,43 @@ block in your own tree's balance.
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``core_clk``
-     - mean arrival at the registers (W8)
-     - 3.50
-     - 1.96
-     - 1.31
+     - mean arrival at the registers (W11)
+     - 3.74
+     - 2.08
+     - 1.39
    * - ``core_clk``
      - shortest to longest path in the Liberty view
-     - 3.03 to 4.65
-     - 1.71 to 2.61
-     - 1.17 to 1.76
+     - 3.38 to 4.91
+     - 1.89 to 2.77
+     - 1.27 to 1.87
    * - ``afe_clk``
-     - mean arrival at the registers (W8)
-     - 1.90
-     - 1.05
-     - 0.71
+     - mean arrival at the registers (W11)
+     - 2.01
+     - 1.12
+     - 0.76
    * - ``afe_clk``
      - shortest to longest path in the Liberty view
-     - 1.77 to 1.85
-     - 0.99 to 1.05
-     - 0.67 to 0.71
+     - 1.82 to 1.96
+     - 1.02 to 1.10
+     - 0.69 to 0.74
 
 The longest ``core_clk`` path ends at the SRAMs' read clocks, which are
 delayed on purpose behind their read-data capture flops. The port
-registers lie within 204 ps of the mean arrival for ``core_clk`` and 10 ps
-for ``afe_clk`` at ``ss_100C_1v60`` (W8). The ``core_clk`` figure is set by
-``u_tone_pipeline.u_err_sram_0.read_data[31]``, the first flop of scan
-chain 1, whose clock arrives at 3.30 ns against the mean of 3.50 ns. The
-clock-pin slew is at most 122 ps at ``tt_025C_1v80`` (W8).
+registers lie within 133 ps of the mean arrival for ``core_clk`` and 15 ps
+for ``afe_clk`` at ``ss_100C_1v60`` (W11). The ``core_clk`` figure is set
+by ``u_resampler.out_data[3]``, whose clock arrives at 3.61 ns against the
+mean of 3.74 ns. The clock-pin slew is at most 110 ps at ``tt_025C_1v80``
+(W11).
 
 Because every output leaves a register, its delay includes the insertion
-delay. ``dm_valid`` appears 5.10 ns after the rising edge of ``core_clk``
-at ``ss_100C_1v60`` with 20 fF, 2.78 ns at ``tt_025C_1v80`` and 1.84 ns at
+delay. ``dm_valid`` appears 5.36 ns after the rising edge of ``core_clk``
+at ``ss_100C_1v60`` with 20 fF, 2.88 ns at ``tt_025C_1v80`` and 1.90 ns at
 ``ff_n40C_1v95``. For the same reason an input must be held after the
 edge. The hold constraints of the ``ff_n40C_1v95`` view on ``core_clk``
-inputs reach 0.88 to 1.15 ns over the view's input slews
-(``fft_tone_index[8]``), and 0.12 to 0.41 ns on ``afe_clk`` inputs
-(``afe_data[6]``), unless your tree gives the block's clock pin that much
-of the latency.
+inputs reach 0.92 to 1.22 ns over the view's input slews
+(``fft_tone_data[14]``), and 0.22 to 0.50 ns on ``afe_clk`` inputs
+(``afe_data[2]``), unless your tree gives the block's clock pin that much
+of the latency. In release 1.1 they reached 1.15 ns and 0.41 ns.
 
 Time the top with each corner's Liberty view in a session of its own, with
 setup at ``ss_100C_1v60`` and hold at ``ff_n40C_1v95``. With several corners
@@ -332,22 +332,29 @@ The static drop budget of 3% per rail is shared with the chip, because the
 drops add. The block may drop 1.5% from its met5 pins to its cells, and your
 grid may drop 1.5% from the chip's supply to those pins.
 
-.. list-table:: Power and static drop, run W8
+.. list-table:: Power and static drop, run W11
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload run at ``tt_025C_1v80``
-     - 109.1 mW, of which 74.7 mW in the macros and 8.2 mW in the clock
+     - 108.1 mW, of which 74.7 mW in the macros and 9.4 mW in the clock
        network
    * - Leakage
      - 0.13 mW
    * - Static drop from the met5 pins, ``VDD``
-     - 0.87% (15.7 mV) at ``u_tone_pipeline.u_err_sram_1``
+     - 0.88% (15.8 mV) at ``u_tone_pipeline.u_err_sram_1``
    * - Static drop from the met5 pins, ``VSS``
      - 0.98% (17.6 mV) at ``u_tone_pipeline.u_err_sram_1``
    * - Limit for the block
      - 1.5% per rail
+
+The macros' 74.7 mW is their Liberty power, 32.7 mW, almost all of it the
+energy that each clock pin takes at every edge, plus the 6 mW and 3 mW per
+macro that the specification gives, which sign-off adds on top (run record
+*Cells and power by unit, release 1.1*). If you take the specification's
+figures as each macro's whole power, the macros' current and the drop
+above are pessimistic.
 
 Layers over the block
 ---------------------
@@ -377,7 +384,7 @@ clocks. In ``shift`` both clocks run at 20 MHz with ``scan_en`` and
 ``scan_mode`` high. Each chain shifts on the rising edge of its clock, and
 its output comes straight from its last flop.
 
-.. list-table:: Chains, layout R13
+.. list-table:: Chains, layout R15
    :header-rows: 1
 
    * - Chain
@@ -390,7 +397,7 @@ its output comes straight from its last flop.
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1 to 10
      - ``core_clk``
-     - 538 or 539
+     - 515 or 516
      - ``scan_in[1]`` to ``scan_in[10]``, ``scan_out[1]`` to
        ``scan_out[10]``
 
