@@ -48,7 +48,7 @@ of each unit against release 1.1.
 | Last tone to new delay (limit 36 cycles) | 33 | 35 |
 
 The estimator's targets of 10,000 cells and of 1,500 cells for its solve
-are missed, and both stand in `tb/pending` with their figures. The parts
+are missed, and both stand in `signoff/pending` with their figures. The parts
 that work on every tone at one tone a cycle take 10,109 cells on their
 own, and the solve's latency of seven cycles after the last accumulation
 sets its multiplier (*Tavira-TR specification*, section Estimator size).
@@ -73,8 +73,9 @@ recorded in `runs/release.rst`.
 1.1, its power and the solve's latency inside their limits, the whole
 sign-off on R15 with every project check (run W11), the RC table held on
 R15 under the 2% rule, and the hand-off views of R15 with their check.
-The release run from a clean checkout follows this commit. **Open:** the two cell targets of the estimator in
-`tb/pending`. Nothing stands in `signoff/pending`. The known limitations
+The release run from a clean checkout follows this commit. **Open:** the
+two cell targets of the estimator, which stand in `signoff/pending` as the
+project's own rows, outside sign-off's checks. The known limitations
 are listed below.
 
 | Target | Limit | Measured (R15, run W11) |
@@ -115,7 +116,7 @@ are listed below.
   macro current.
 * The slope estimator takes 14,660 cells against the target of 10,000 and
   the plan's 5,500, and its once-a-symbol solve 4,551 against 1,500, both
-  listed in `tb/pending`. Its per-tone parts alone take 10,109 cells at one
+  listed in `signoff/pending`. Its per-tone parts alone take 10,109 cells at one
   tone a cycle and the specification's widths, and the solve's latency
   sets its multiplier (*Tavira-TR specification*, section Estimator size).
   The block comes to 38,930 cells against the 37,000 estimate.
@@ -161,7 +162,8 @@ are listed below.
 
 You need the sky130A PDK (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`),
 KLayout, the tools listed in [tools/README.rst](tools/README.rst), Python 3
-with NumPy, SciPy and pytest, Verilator, Yosys with SymbiYosys, and the sign-off command `signoff`, which
+with NumPy, SciPy and pytest, Verilator, Yosys with SymbiYosys, OpenSTA
+for the power of each unit, and the sign-off command `signoff`, which
 judges every target above. How each tool serves each step is given in
 [tools/README.rst](tools/README.rst).
 
