@@ -9,7 +9,7 @@ This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-Release 1.2 replaces release 1.1 (commit 5c7f763,
+Release 1.2 (commit 19864b8) replaces release 1.1 (commit 5c7f763,
 layout R13). It rebuilds the slope estimator with its function unchanged
 at the ports (*Tavira-TR specification*, section Slope estimator), and the
 last tone to the new delay takes 35 cycles of the 36 allowed, against 33.
@@ -21,7 +21,9 @@ have moved.
 The figures below are those of layout R15, the layout of release 1.2.
 Sign-off figures come from run W11, the whole sign-off of R15 with
 ``--record``, and figures read from the views come from the views of R15,
-built with ``make handoff`` from the extraction of run W11.
+built with ``make handoff`` from the extraction of run W11. The release run
+of release 1.2 (run W13, from a clean checkout) gave the same figures and
+is recorded in the run record *Release 1.2*.
 
 Views
 -----

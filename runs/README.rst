@@ -375,6 +375,40 @@ the keep-out.
      - 
      - 
      - ``breakdown_1_2.rst``
+   * - W12
+     - f342773
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout,
+       stopped: the lock check refused the two rows of ``tb/pending``
+     - 0 (+0.658)
+     - 0
+     - +0.103
+     - 
+     - not run
+     - 
+     - ``release_1_2.rst``
+   * - W13
+     - 19864b8
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.2, R15, SIGNOFF PASS with the release bars
+     - 0 (+0.658)
+     - 0
+     - +0.103
+     - one edge by one track
+     - 0
+     - 45.9%
+     - ``release_1_2.rst``
+   * - CI
+     - a81b5ae, f342773, 19864b8
+     - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
+       8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
+       10 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that later whole runs are compared with. Run W1 wrote it, run W2R

@@ -17,7 +17,7 @@ and supply pins on each edge, and the keep-out in the north-east corner.*
 
 ## Release 1.2
 
-**Release 1.2** is layout R15. Against release 1.1 it
+**Release 1.2** is commit 19864b8, layout R15. Against release 1.1 it
 rebuilds the slope estimator for its duty, with its function unchanged at
 its ports (*Tavira-TR specification*, sections Slope estimator and Solve
 schedule). The once-a-symbol solve runs in ten passes on one 17 by 35 bit
@@ -29,12 +29,17 @@ coefficient is held at zero for a tone without an update. The solve ends
 two cycles later: the last tone to the new delay takes 35 cycles of the
 36 allowed, against 33. Ports, clocks, modes, memories, outline,
 floorplan, power grid and the flow's stages are those of release 1.1.
-`make signoff SIGNOFF_FLAGS=--record` on R15 (run W11) gave **SIGNOFF
-PASS** (29 checks passed, 5 with nothing to judge) with every project check
-passing beside it (11 passed, 0 failed), and recorded `runs/signoff.csv`.
-The figures below are W11's. `runs/release_1_2_layouts.rst` records the
-layouts of release 1.2, and `runs/breakdown_1_2.rst` the cells and power
-of each unit against release 1.1.
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit
+(run W13) built the layout from the RTL and gave **SIGNOFF PASS** with the
+release bars (30 checks passed, 4 with nothing to judge), with every
+project check passing beside it (11 passed, 0 failed), in 58 min 18 s. The
+hand-off views were built and checked in the same clone. The figures below
+are W13's and equal those of run W11 (commit e9d6378), the whole sign-off
+of R15 that recorded `runs/signoff.csv`. `runs/release_1_2.rst` is the
+release record, `runs/release_1_2_layouts.rst` records the layouts of
+release 1.2, and `runs/breakdown_1_2.rst` the cells and power of each unit
+against release 1.1. Later commits change no input of the layout: they
+add the release record.
 
 | Release 1.2 against 1.1 | Release 1.1 (R13) | Release 1.2 (R15) |
 |---|---|---|
@@ -71,14 +76,14 @@ recorded in `runs/release.rst`.
 
 **Closed:** the estimator's rebuild with its unit bench against release
 1.1, its power and the solve's latency inside their limits, the whole
-sign-off on R15 with every project check (run W11), the RC table held on
-R15 under the 2% rule, and the hand-off views of R15 with their check.
-The release run from a clean checkout follows this commit. **Open:** the
+sign-off with the release bars on R15 and every project check (run W13),
+the RC table held on R15 under the 2% rule, and the hand-off views of R15
+with their check. **Open:** the
 two cell targets of the estimator, which stand in `signoff/pending` as the
 project's own rows, outside sign-off's checks. The known limitations
 are listed below.
 
-| Target | Limit | Measured (R15, run W11) |
+| Target | Limit | Measured (R15, release run W13) |
 |---|---|---|
 | Core clock, setup at ss_100C_1v60, extracted, 5% derates | 12.5 ns | +0.658 ns slack (release 1.1: +0.331 ns) |
 | Hold at ff_n40C_1v95, both modes | 0 ns | +0.103 ns slack |
