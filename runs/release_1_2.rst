@@ -30,8 +30,10 @@ Sign-off
 The verdict is SIGNOFF PASS with the release bars, and the run's
 ``report.json`` records ``"release": true``. The record check found the
 run's main figures within 2% of ``signoff.csv``, which run W11 wrote from
-the same layout. The lock check passed on the locked files with their
-pending list, and ``signoff/pending`` holds the project's own two rows.
+the same layout, and of the report's 89 figures all but the rtl check's
+simulation time equal W11's. The lock check passed on the locked files
+with their pending list, and ``signoff/pending`` holds the project's own
+two rows.
 
 .. code-block:: text
 
