@@ -398,10 +398,10 @@ the keep-out.
      - 45.9%
      - ``release_1_2.rst``
    * - CI
-     - a81b5ae, f342773, 19864b8
+     - a81b5ae, f342773, 19864b8, 7b5156d
      - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
        8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
-       10 passed
+       10 passed; 10 passed
      - 
      - 
      - 

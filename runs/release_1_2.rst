@@ -276,7 +276,8 @@ ports, and the run gave 15 of 15 as expected in 113 s
 folder: 10 passed, 0 failed, in 10 min 27 s. On commit f342773 it failed
 the lock check in two steps (run W12, above), and on the release commit
 19864b8, in a clean clone whose locked files held no pending list, it gave
-10 passed, 0 failed, in 11 min 28 s.
+10 passed, 0 failed, in 11 min 28 s, and on commit 7b5156d, which adds
+records only, 10 passed, 0 failed, in 10 min 34 s.
 
 Not run
 -------
