@@ -7,14 +7,14 @@ TOOL_THREADS ?= 8
 
 # Synthesis runs tools/synth.tcl with its settings in the environment.
 RUN_SYNTHESIS = env DESIGN_NAME=$(DESIGN) \
-	SYNTH_OUT_DIR=$(SYNTH_DIR) \
+	SYNTH_OUT_DIR=$(SYNTHESIS_DIR) \
 	SYNTH_LIB_FILES="$(SLOW_CELL_LIB) $(SRAM_LIBS)" \
 	SYNTH_LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_DONT_USE_FILE="$(DONT_USE_FILE)" \
 	SYNTH_DONT_USE="$(PLATFORM_DONT_USE)" \
 	SYNTH_PARAMETERS="$(RTL_PARAMETERS)" \
-	SYNTH_RTL_FILES="$(RTL_FILES)" \
+	SYNTH_RTL_FILES="$(SYNTHESIS_RTL)" \
 	SYNTH_SDC_FILE=$(SDC) \
 	$(SYNTHESIS_EXE) tools/synth.tcl
 
@@ -71,4 +71,4 @@ CHECK_LAYOUT_LOGS = tools/check_logs.sh $(UNMATCHED_CONSTRAINT_MESSAGES) --
 # Equivalence of the placed netlist and the RTL, guided by the stages of
 # synthesis
 RUN_EQUIVALENCE = env EQUIVALENCE_PARAMETERS="$(RTL_PARAMETERS)" tools/equivalence.sh $(BUILD_FLOW)/equivalence $(PLACED_NETLIST) $(SYNTH_DIR)/stages \
-	-- $(SLOW_CELL_LIB) $(SRAM_LIBS) -- $(RTL_FILES)
+	-- $(SLOW_CELL_LIB) $(SRAM_LIBS) -- $(BASE_RTL_FILES)
