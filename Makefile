@@ -11,7 +11,7 @@ RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/base
 LOGS = $(BUILD_FLOW)/logs/sky130hd/$(DESIGN)/base
 REPORTS = $(BUILD_FLOW)/reports/sky130hd/$(DESIGN)/base
 
-.PHONY: all help synth outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
+.PHONY: all help synth eco-synth eco outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
 all: place
 
 help:
@@ -54,6 +54,17 @@ RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wild
 RTL_PARAMETERS =
 SDC = constraints/func.sdc
 
+# The base layout keeps the function of release 1.2, so its RTL comes from
+# that release's commit, written out afresh at every call.
+BASE_COMMIT = 19864b8
+BASE_RTL_DIR = $(BUILD)/base_rtl
+BASE_RTL_FILES := $(shell scripts/base_rtl.sh $(BASE_COMMIT) $(BASE_RTL_DIR))
+ifeq ($(BASE_RTL_FILES),)
+$(error the RTL of commit $(BASE_COMMIT) could not be written to $(BASE_RTL_DIR))
+endif
+SYNTHESIS_RTL = $(BASE_RTL_FILES)
+SYNTHESIS_DIR = $(SYNTH_DIR)
+
 include tools/tools.mk
 
 # Rewrite a stamp only when the content of its inputs or settings changes, so
@@ -84,12 +95,28 @@ $(SRAM_LIB_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells.txt
 $(STAMPS)/synth.sha: STAMP_SETTINGS = $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
-$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
+$(STAMPS)/synth.sha: $(BASE_RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	@rm -rf $(SYNTH_DIR)/stages
 	$(RUN_SYNTHESIS) 2>&1 | tee $(BUILD_FLOW)/synth.log
 $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/$(DESIGN).v flow/count_cells.py
 	python3 flow/count_cells.py --netlist $< --output $@
+
+# Synthesis of the RTL as it stands, for the metal-only ECO: the netlist that
+# the ECO layout must equal
+ECO_DIR = $(BUILD)/eco
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+$(STAMPS)/eco_synth.sha: STAMP_SETTINGS = $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
+$(STAMPS)/eco_synth.sha: SYNTHESIS_RTL = $(RTL_FILES)
+$(STAMPS)/eco_synth.sha: SYNTHESIS_DIR = $(ECO_SYNTH_DIR)
+$(STAMPS)/eco_synth.sha: $(RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
+$(ECO_SYNTH_DIR)/$(DESIGN).v: SYNTHESIS_RTL = $(RTL_FILES)
+$(ECO_SYNTH_DIR)/$(DESIGN).v: SYNTHESIS_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/eco_synth.sha
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(RUN_SYNTHESIS) 2>&1 | tee $(ECO_DIR)/synth.log
 
 # Outline, fixed at RTL freeze. flow/outline.mk was written by flow/outline.py
 # from the frozen netlist at 45% starting utilization; `make outline-sized`
@@ -114,9 +141,10 @@ $(STAMPS)/2_3_floorplan_tapcell.sha: $(STAMPS)/2_2_floorplan_macro.sha flow/tapc
 $(STAMPS)/2_4_floorplan_pdn.sha: $(STAMPS)/2_3_floorplan_tapcell.sha flow/pdn.tcl flow/pdn_pins.tcl
 $(STAMPS)/3_1_place_gp_skip_io.sha: $(STAMPS)/2_4_floorplan_pdn.sha flow/scan_stitch.tcl
 $(STAMPS)/3_2_place_iop.sha: $(STAMPS)/3_1_place_gp_skip_io.sha flow/pins.tcl
-$(STAMPS)/3_3_place_gp.sha: $(STAMPS)/3_2_place_iop.sha flow/post_global_place.tcl flow/capture_flops.tcl flow/checks.tcl
+$(STAMPS)/3_3_place_gp.sha: $(STAMPS)/3_2_place_iop.sha flow/post_global_place.tcl flow/capture_flops.tcl flow/checks.tcl \
+	flow/spares.tcl
 $(STAMPS)/3_4_place_resized.sha: $(STAMPS)/3_3_place_gp.sha
-$(STAMPS)/3_5_place_dp.sha: $(STAMPS)/3_4_place_resized.sha flow/padding.tcl flow/grid_check.tcl
+$(STAMPS)/3_5_place_dp.sha: $(STAMPS)/3_4_place_resized.sha flow/padding.tcl flow/post_detail_place.tcl flow/grid_check.tcl
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha
 	@mkdir -p $(@D)
@@ -153,6 +181,8 @@ place: $(RESULTS)/3_5_place_dp.odb
 FINAL_DEF = $(BUILD_FLOW)/$(DESIGN).final.def
 FINAL_GDS = $(BUILD_FLOW)/$(DESIGN).gds
 FINAL_NETLIST = $(BUILD_FLOW)/$(DESIGN).final.v
+BASE_FINAL_DEF = $(FINAL_DEF)
+BASE_FINAL_NETLIST = $(FINAL_NETLIST)
 CAPTURE_CTS_REPORT = $(BUILD_FLOW)/$(DESIGN).capture_clock.cts.txt
 CAPTURE_FINAL_REPORT = $(BUILD_FLOW)/$(DESIGN).capture_clock.final.txt
 CAPTURE_FAULT_DATABASE = $(BUILD_FLOW)/capture_fault/4_cts.odb
@@ -197,6 +227,36 @@ $(FINAL_GDS): $(RESULTS)/6_final.odb $(FINAL_DEF) flow/gds_pins.py flow/footprin
 # Final DEF, and the routed netlist without taps, fill and decap
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(RESULTS)/6_final.odb flow/export.tcl
 	$(call WRITE_VIEWS,$<,$(FINAL_DEF),$(FINAL_NETLIST))
+
+# Metal-only ECO on the routed base layout: a plan that wires spare cells of
+# the base into the logic that the RTL adds, the rewiring and incremental
+# routing, then the flow's final report and GDS in a layout variant of its own
+ECO_RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/eco
+ECO_PLAN = $(ECO_DIR)/eco_plan.tcl
+ECO_SUMMARY = $(ECO_DIR)/eco_plan.json
+ECO_FINAL_DEF = $(ECO_DIR)/$(DESIGN).final.def
+ECO_FINAL_GDS = $(ECO_DIR)/$(DESIGN).gds
+ECO_FINAL_NETLIST = $(ECO_DIR)/$(DESIGN).final.v
+
+$(ECO_PLAN) $(ECO_SUMMARY) &: $(BASE_FINAL_NETLIST) $(BASE_FINAL_DEF) $(ECO_SYNTH_DIR)/$(DESIGN).v flow/eco_plan.py
+	python3 flow/eco_plan.py --netlist $(BASE_FINAL_NETLIST) --def $(BASE_FINAL_DEF) \
+	  --synth $(ECO_SYNTH_DIR)/$(DESIGN).v --liberty $(SLOW_CELL_LIB) --plan $(ECO_PLAN) --summary $(ECO_SUMMARY)
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_PLAN) flow/eco.tcl flow/global_route.tcl flow/padding.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports
+	$(call RUN_LAYOUT_SCRIPT,flow/eco.tcl,FLOW_DIR=$(CURDIR)/flow ECO_INPUT=$(RESULTS)/6_final.odb ECO_PLAN=$(ECO_PLAN) \
+	  ECO_OUTPUT=$@ ECO_REPORTS=$(ECO_DIR)/reports) 2>&1 | tee $(ECO_DIR)/eco.log
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(RUN_LAYOUT) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) &: $(ECO_RESULTS)/6_final.odb flow/export.tcl
+	$(call WRITE_VIEWS,$<,$(ECO_FINAL_DEF),$(ECO_FINAL_NETLIST))
+$(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF) flow/gds_pins.py flow/footprint.py
+	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	$(RUN_LAYOUT) FLOW_VARIANT=eco do-gds
+	klayout -zz -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_DIR)/$(DESIGN).pins.gds -r flow/gds_pins.py
+	python3 flow/footprint.py --def $(ECO_FINAL_DEF) --gds-input $(ECO_DIR)/$(DESIGN).pins.gds --gds-output $@
+eco: $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST)
 
 # Read-data capture clocks against each macro's clk1, after the tree and on
 # the routed design, at the slow and the fast corner

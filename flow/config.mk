@@ -66,7 +66,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_check.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+# Spare cells: a cluster at the centre of the logic of every 200 um bin that
+# holds 100 logic cells or more, after the first placement
+export SPARE_PITCH = 200
+export SPARE_MIN_CELLS = 100
 
 # Routing: signals on met1 to met4, met5 for supply only
 export MIN_ROUTING_LAYER = met1

@@ -27,6 +27,8 @@ set macro_color "#6070ff"
 set cell_color "#00ff00"
 set decap_color "#008000"
 set keepout_color "#ff0000"
+set spare_color "#ff00ff"
+set eco_color "#ffffff"
 set met4_color "#ff9900"
 set met5_color "#40c0ff"
 set pin_color "#ffff00"
@@ -101,9 +103,21 @@ gui::show {
   set macros 0
   set cells 0
   set decaps 0
+  set spares 0
+  set spare_x [dict create]
+  set spare_y [dict create]
+  set eco_cells [expr {[info exists ::env(PICTURE_ECO_CELLS)] ? $::env(PICTURE_ECO_CELLS) : {}}]
   foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
-    if {$type eq "BLOCK"} {
+    if {[$inst getName] in $eco_cells} {
+      continue
+    } elseif {[regexp {^spare_(c\d+)_} [$inst getName] -> cluster]} {
+      gui::highlight_inst [$inst getName] 3
+      set box [$inst getBBox]
+      dict lappend spare_x $cluster [expr {([$box xMin] + [$box xMax]) / 2}]
+      dict lappend spare_y $cluster [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr spares
+    } elseif {$type eq "BLOCK"} {
       gui::highlight_inst [$inst getName] 7
       set box [$inst getBBox]
       set center [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -122,7 +136,33 @@ gui::show {
   if {$macros == 0 || $cells == 0} {
     error "Picture: found $macros macros and $cells logic cells"
   }
-  puts "Picture: $macros macros, $cells logic cells, $decaps decap cells"
+  puts "Picture: $macros macros, $cells logic cells, $decaps decap cells, $spares spare cells"
+
+  # Mark each spare cluster, whose cells are too small to see at this scale
+  dict for {cluster xs} $spare_x {
+    set ys [dict get $spare_y $cluster]
+    set x [ord::dbu_to_microns [expr {[tcl::mathfunc::round [expr ([join $xs +]) / double([llength $xs])]]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathfunc::round [expr ([join $ys +]) / double([llength $ys])]]}]]
+    add_label -position [list $x $y] -anchor "center" -color $spare_color -size 9 "\u25a0"
+  }
+  puts "Picture: [dict size $spare_x] spare clusters marked"
+
+  # Mark the cells and wires of a metal-only change
+  foreach name $eco_cells {
+    if {[$block findInst $name] eq "NULL"} {
+      error "Picture: no instance $name"
+    }
+    gui::highlight_inst $name 1
+  }
+  if {[info exists ::env(PICTURE_ECO_NETS)]} {
+    foreach name $::env(PICTURE_ECO_NETS) {
+      if {[$block findNet $name] eq "NULL"} {
+        error "Picture: no net $name"
+      }
+      gui::highlight_net $name 1
+    }
+    puts "Picture: [llength $eco_cells] cells and [llength $::env(PICTURE_ECO_NETS)] nets of the change marked"
+  }
 
   # Name the pin groups
   label_pins "afe_*" "AFE"
@@ -142,10 +182,11 @@ gui::show {
   }
 
   # Write the legend along the bottom. The viewer gives no text width, so the
-  # entries are spaced at about 8 pixels a character.
+  # entries are spaced at about 7 pixels a character.
   set legend [list \
     $cell_color "logic cells" \
     $decap_color "decap" \
+    $spare_color "spare cells" \
     $macro_color "macros" \
     $met4_color "met4 straps" \
     $met5_color "met5 straps and supply pins" \
@@ -155,7 +196,7 @@ gui::show {
   set y [expr {$y_min - 60 * $microns_per_pixel}]
   foreach {color text} $legend {
     add_label -position [list $x $y] -anchor "left center" -color $color -size 11 $text
-    set x [expr {$x + ([string length $text] + 4) * 8 * $microns_per_pixel}]
+    set x [expr {$x + ([string length $text] + 4) * 7 * $microns_per_pixel}]
   }
   set caption [format "%s, %.2f x %.2f um" [$block getName] [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
   add_label -position [list $x_max [expr {$y - 16 * $microns_per_pixel}]] -anchor "right center" \

@@ -3,6 +3,9 @@
 include = "signoff/tavira_tr.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 # functional mode
 [[mode]]
 name = "func"
@@ -25,11 +28,12 @@ lef = "build/platform/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # Databases of the flow: the synthesized netlist, and the final DEF and GDS.
 # The DEF is written from the final database, with the keep-out's routing
-# obstructions, which the stock 6_final.def leaves out.
+# obstructions, which the stock 6_final.def leaves out. The layout folder is
+# build/flow for the base layout and build/eco for its metal-only ECO.
 [files]
-synth = "build/flow/synth/tavira_tr.v"
-def = "build/flow/tavira_tr.final.def"
-gds = "build/flow/tavira_tr.gds"
+synth = "$layout/synth/tavira_tr.v"
+def = "$layout/tavira_tr.final.def"
+gds = "$layout/tavira_tr.gds"
 
 # SRAM address and mask pins
 [[timing.macro_pin]]

@@ -510,9 +510,22 @@ def trace_chain(netlist, index, most):
     return chain, False, "does not reach its scan output"
 
 
+def unused_spare(netlist, name):
+    # A spare flop of the pool stays out of the chains, the clock tree and
+    # the scan enable tree while every pin but Q is on its cluster's tie net.
+    match = re.fullmatch(r"spare_(c\d+)_flop_\d+", name)
+    if not match:
+        return False
+    pins = {pin: net for pin, net in netlist.pin_net[name].items() if pin not in ("Q", "Q_N")}
+    return bool(pins) and set(pins.values()) == {f"spare_{match.group(1)}_lo"}
+
+
 def check_chains(design, masters, failures):
     netlist = Netlist(design, masters)
     flops = [name for name in design["components"] if netlist.is_flop(name)]
+    spares = [name for name in flops if unused_spare(netlist, name)]
+    flops = [name for name in flops if name not in spares]
+    print(f"check_floorplan: {len(spares)} unused spare flops, tied off and outside the chains")
     domain = {flop: netlist.clock_port(flop) for flop in flops}
     unclocked = [flop for flop in flops if domain[flop] not in ("afe_clk", "core_clk")]
     failures.check(not unclocked, f"{len(unclocked)} flops not clocked from afe_clk or core_clk, such as {unclocked[:2]}")

@@ -78,6 +78,21 @@ def chain_ends_on_synchronizer(text, args):
     return text[:head] + text[head:tail].replace(output, f"{output} {token}") + text[tail:]
 
 
+def spare_in_use(text, args):
+    # Move a spare flop's data pin from its tie net to a logic net, so that
+    # it counts as a flop that no chain holds.
+    match = re.search(r"\( (spare_(c\d+)_flop_\d+) D \)", text[text.index("\nNETS "):])
+    if not match:
+        raise ValueError("no spare flop found")
+    pin = match.group(0)
+    start, end = nets_section(text)
+    head, tail = statement_with(text, start, end, pin)
+    text = text[:head] + text[head:tail].replace(pin, "", 1) + text[tail:]
+    start, end = nets_section(text)
+    head, tail = statement_with(text, start, end, "( PIN scan_en )")
+    return text[:head] + text[head:tail].replace("( PIN scan_en )", f"( PIN scan_en ) {pin}", 1) + text[tail:]
+
+
 def keepout_unobstructed(text, args):
     # Drop the keep-out's routing obstructions, as the stock final DEF does.
     lines = [line for line in text.splitlines(keepends=True) if not line.startswith("    - LAYER ")]
@@ -108,6 +123,7 @@ CASES = [
     ("macro_in_keepout", macro_in_keepout, "reaches into the keep-out"),
     ("long_chain", long_chain, "over 700"),
     ("chain_ends_on_synchronizer", chain_ends_on_synchronizer, "ends on synchronizer stage"),
+    ("spare_in_use", spare_in_use, "flops in no chain"),
 ]
 
 

@@ -69,9 +69,20 @@ class Netlist:
         return None, None, inverted
 
 
+def unused_spare(netlist, name):
+    """A spare flop of the pool, with every pin but Q on its cluster's tie net"""
+    match = re.fullmatch(r"spare_(c\d+)_flop_\d+", name)
+    if not match:
+        return False
+    nets = {net for pin, net in netlist.pins[name].items() if pin not in ("Q", "Q_N", "VPWR", "VGND", "VPB", "VNB")}
+    return nets == {f"spare_{match.group(1)}_lo"}
+
+
 def trace_chains(netlist, chains):
     """Walk each chain back from its scan output: its flops from the scan input on, its polarity and any fault."""
-    flops = {name for name, cell in netlist.cell.items() if SCAN_FLOP.search(cell)}
+    flops = {name for name, cell in netlist.cell.items() if SCAN_FLOP.search(cell) and not unused_spare(netlist, name)}
+    spares = [name for name, cell in netlist.cell.items() if SCAN_FLOP.search(cell) and unused_spare(netlist, name)]
+    log(f"{len(spares)} unused spare flops, tied off and outside the chains")
     found = []
     owner = {}
     for index in range(chains):

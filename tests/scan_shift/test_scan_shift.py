@@ -53,6 +53,9 @@ def main():
     traced, _ = scan_shift.trace_chains(netlist, 11)
     cut_flop = traced[3][0][len(traced[3][0]) // 2]
     held_flop = traced[5][0][len(traced[5][0]) // 3]
+    spare_flop = next((name for name in sorted(netlist.cell) if scan_shift.unused_spare(netlist, name)), None)
+    if spare_flop is None:
+        sys.exit("test_scan_shift: the netlist has no unused spare flop")
 
     def run(name, netlist_path, expected):
         command = [sys.executable, str(HERE / "scan_shift.py"), "--netlist", str(netlist_path),
@@ -64,11 +67,14 @@ def main():
     cut.write_text(rewire(text, cut_flop, "SCD", "1'b0"))
     held = arguments.work / "held.v"
     held.write_text(rewire(text, held_flop, "SCE", "1'b0"))
+    spare = arguments.work / "spare.v"
+    spare.write_text(rewire(text, spare_flop, "D", netlist.pins[cut_flop]["SCD"]))
 
     results = [
         run("missing", arguments.work / "no_such_netlist.v", ["is missing"]),
         run("cut", cut, ["chain 3 breaks", "chain 3: the pattern never came out"]),
         run("held", held, ["chain 5: the pattern never came out"]),
+        run("spare", spare, ["scan flops are in no chain"]),
     ]
     if not all(results):
         print(f"test_scan_shift: FAIL, {results.count(False)} of {len(results)} bad netlists passed")
