@@ -58,6 +58,10 @@ SIMULATE_NETLIST = $(SIMULATOR_EXE) sim -f {files} --top {top} -nospecify --thre
 # {top} and {seed}
 SIMULATE_UNIT = $(SIMULATOR_EXE) sim -f {files} --top {top} --seed {seed} --threads 4
 
+# The block bench in the simulator from RTL, run in the folder that holds its
+# vectors; the scripts fill in {files}, {top} and {timescale}
+SIMULATE_BENCH = $(SIMULATOR_EXE) sim -f {files} --top {top} --timescale {timescale} --threads 4
+
 # Placed timing at the slow corner
 RUN_TIMING = env TIMING_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" TIMING_DATABASE=$(1) TIMING_SDC=$(2) \
 	TIMING_RC=$(RC_FILE) TIMING_REPORT=$(3) \
