@@ -30,6 +30,9 @@ help:
 	@echo "make handoff          hand-off views for chip integration in build/handoff/views, with their check"
 	@echo "make mutant-proof     the proofs that the surviving mutants of the status unit and the NCO can't be seen at the ports, with their bad cases"
 	@echo "make mutant-proof-units  the same without the block-level spacing job"
+	@echo "make clip-cases       each rate clipped scenario alone through the block bench (CASES_RTL=DIR for other RTL)"
+	@echo "make clip-cases-release  the same on release 1.2's RTL, where every scenario must fail"
+	@echo "make cases-bench      the block bench's cases as design.json lists them, in the simulator"
 	@echo "make handoff-fault    the hand-off check on five bad views (a lost pin, shapes in the keep-out corner, slow delays in the fast view), each of which must fail"
 
 # Kit
@@ -385,6 +388,9 @@ include tests/timing.mk
 
 # The slope estimator against release 1.1's, with its bad copies
 include tests/estimator/estimator.mk
+
+# The block bench on the rate clipped scenarios and on the cases
+include tests/cases/cases.mk
 
 # Hand-off views for chip integration
 include tools/handoff.mk

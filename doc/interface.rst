@@ -323,13 +323,19 @@ kind.
      - 2
      - 0
    * - Symbol 3
-     - 31:28 = 0x2, 7:0 = lost AFE samples (count mod 256)
+     - 31:28 = 0x2, 8 = rate clipped, 7:0 = lost AFE samples (count mod
+       256)
      - 3
      - 1
 
 The symbol count in the header counts from 0 after the core reset and is
 the count before this solve. "Correction applied" is ``valid and enable``.
-The lost count is the AFE side's counter as last synchronized.
+The lost count is the AFE side's counter as last synchronized. "Rate
+clipped" is 1 when this solve applied a correction and the integrator's sum
+lay outside the 24-bit range of f. Its exact rule, the cycle at which it is
+taken and its reset are given in the specification (*Tavira-TR
+specification*, section Loop filter, Rate clipped). Bits 27:9 of word 3 are
+zero.
 
 Ordering and contention
 -----------------------

@@ -866,9 +866,12 @@ At each solve, with ``kp`` and ``ki`` the gain shifts (0 to 31) and
 
    if valid and enable:
        p = delta >>> kp
-       f = sat(f + (delta >>> ki), 24)
+       s = f + (delta >>> ki)          (exact, no wrap)
+       clipped = s > 2**23 - 1 or s < -2**23
+       f = sat(s, 24)
    else:
        p = 0                      (f unchanged)
+       clipped = 0
    theta = (theta - (p >>> 12)) mod 2**32
    NCO load with p and f
 
@@ -883,6 +886,26 @@ would hide the drift from the estimator and let the integrator run away.
 Because the counter-rotation turns the tone and not the stored coefficient,
 a tone that is absent from some symbols, or repeated within one, sees the
 whole accumulated rotation on its next pass.
+
+Rate clipped
+~~~~~~~~~~~~
+
+``clipped`` is the one rule for the "rate clipped" flag of the symbol status
+packet (*Tavira-TR interface*, section Status words). It is 1 exactly when
+this solve applied a correction (``valid and enable``, the packet's
+"correction applied") and the integrator's exact sum ``s`` lay outside the
+24-bit range, so that ``sat()`` changed it. It is 0 when the sum lay inside
+the range, also when f already stands at a limit and the sum leaves it
+there or moves it back, and it is 0 whenever no correction is applied,
+whatever f holds.
+
+The flag is taken at the solve, together with "correction applied" and the
+new rate: at the clock edge that ends the cycle in which the solve's delta
+is valid, the same edge that raises the NCO load. It holds until the
+next solve, so the status packet that follows the NCO load carries the
+flag of its own solve. The core reset clears it to 0, together with f,
+theta and "correction applied", so the first packet after a core reset
+carries 0 unless its own solve clipped.
 
 After the symbol's last tone is accepted, ``fft_tone_ready`` stays low until
 the NCO load and the new theta are in effect, at most 36 cycles after that

@@ -31,6 +31,9 @@ KIND_HEADER = 0x1
 KIND_LOST = 0x2
 KIND_AVERAGE = 0x4
 
+# flags of status word 3
+RATE_CLIPPED_BIT = 8
+
 # solve minimums
 WEIGHT_MINIMUM = 4
 DENOMINATOR_MINIMUM = 1 << 16
@@ -189,6 +192,7 @@ class TonePath:
 
         self.loads = []
         self.solves = []
+        self.rate_clipped = []
         self.updates = []
         self.clipped = Counter()
 
@@ -282,16 +286,10 @@ class TonePath:
         if result.valid and abs(result.delta) >= (1 << 31) - 1:
             self.clipped["delta"] += 1
         self.clear_sums()
-
-        # loop filter
-        applied = int(result.valid and self.enable)
-        jump = 0
-        if applied:
-            jump = result.delta >> self.kp
-            self.rate = self.clip("rate", self.rate + (result.delta >> self.ki), 24)
-        self.theta = (self.theta - (jump >> 12)) & MASK32
+        applied, jump, rate_clipped = self.loop_filter(result)
         self.loads.append((jump, self.rate))
         self.solves.append(result)
+        self.rate_clipped.append(rate_clipped)
 
         # symbol status packet
         header = ((KIND_HEADER << 28) | ((self.symbol_count & 0xFFF) << 16)
@@ -300,7 +298,20 @@ class TonePath:
         return [DmWord(1, 0, 0, 0, header),
                 DmWord(1, 0, 0, 1, result.delta & MASK32),
                 DmWord(1, 0, 0, 2, self.rate & MASK32),
-                DmWord(1, 1, 0, 3, KIND_LOST << 28)]
+                DmWord(1, 1, 0, 3, (KIND_LOST << 28) | (rate_clipped << RATE_CLIPPED_BIT))]
+
+    def loop_filter(self, result):
+        """Correction of one solve: applied, the jump and the rate clipped flag."""
+        applied = int(result.valid and self.enable)
+        jump = 0
+        rate_clipped = 0
+        if applied:
+            jump = result.delta >> self.kp
+            total = self.rate + (result.delta >> self.ki)
+            self.rate = self.clip("rate", total, 24)
+            rate_clipped = int(self.rate != total)
+        self.theta = (self.theta - (jump >> 12)) & MASK32
+        return applied, jump, rate_clipped
 
 
 def tone_path(words, path=None):

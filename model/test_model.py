@@ -427,3 +427,97 @@ def test_closed_loop_settles_on_clock_offset(offset_ppm):
     for delta in deltas[-5:]:
         assert abs(delta) < 0.02 * drift
     assert max(abs(rate) for rate in rates) < 1.3 * abs(target)
+
+
+# rate clipped flag
+
+RATE_MAXIMUM = (1 << 23) - 1
+RATE_MINIMUM = -(1 << 23)
+
+
+def forced_solve(path, monkeypatch, delta, valid=1):
+    """One solve with the given drift, past the estimator, and its status packet."""
+    result = model.Solve(delta, 0, 0, 1) if valid else model.Solve(0, 1, 1, 0)
+    monkeypatch.setattr(model, "solve_slope", lambda *sums: result)
+    return path.solve()
+
+
+def clipped_bit(packet):
+    return (packet[3].data >> model.RATE_CLIPPED_BIT) & 1
+
+
+def loop_path(rate, ki=0, enable=1):
+    path = model.TonePath()
+    path.kp, path.ki, path.enable = 31, ki, enable
+    path.rate = rate
+    return path
+
+
+@pytest.mark.parametrize("start, delta, ki, rate, clipped", [
+    (RATE_MAXIMUM - 100, 101, 0, RATE_MAXIMUM, 1),
+    (RATE_MAXIMUM - 100, 100, 0, RATE_MAXIMUM, 0),
+    (RATE_MAXIMUM - 100, 99, 0, RATE_MAXIMUM - 1, 0),
+    (RATE_MINIMUM + 100, -101, 0, RATE_MINIMUM, 1),
+    (RATE_MINIMUM + 100, -100, 0, RATE_MINIMUM, 0),
+    (0, (1 << 31) - 1, 0, RATE_MAXIMUM, 1),
+    (0, -(1 << 31), 0, RATE_MINIMUM, 1),
+    (RATE_MAXIMUM, 1 << 30, 30, RATE_MAXIMUM, 1),
+    (RATE_MAXIMUM - 1, 1 << 30, 30, RATE_MAXIMUM, 0),
+    (RATE_MAXIMUM, (1 << 31) - 1, 31, RATE_MAXIMUM, 0),
+    (RATE_MINIMUM, -1, 31, RATE_MINIMUM, 1),
+    (RATE_MINIMUM, 5, 31, RATE_MINIMUM, 0),
+    (RATE_MINIMUM + 1, -1, 31, RATE_MINIMUM, 0),
+])
+def test_rate_clipped_at_and_past_the_limits(monkeypatch, start, delta, ki, rate, clipped):
+    path = loop_path(start, ki)
+    packet = forced_solve(path, monkeypatch, delta)
+    assert path.rate == rate
+    assert clipped_bit(packet) == clipped
+    assert packet[3].data == (model.KIND_LOST << 28) | (clipped << 8)
+    assert packet[2].data == rate & model.MASK32
+    assert packet[0].data & 1 == 1
+
+
+def test_rate_clipped_held_at_the_limit_and_coming_off(monkeypatch):
+    path = loop_path(0)
+    flags = [clipped_bit(forced_solve(path, monkeypatch, delta)) for delta in (1 << 24, 1 << 20, 1, 0)]
+    assert flags == [1, 1, 1, 0]
+    assert path.rate == RATE_MAXIMUM
+
+    # off the limit, then onto it with a sum that lands exactly on it
+    assert clipped_bit(forced_solve(path, monkeypatch, -(1 << 22))) == 0
+    assert path.rate == RATE_MAXIMUM - (1 << 22)
+    assert clipped_bit(forced_solve(path, monkeypatch, 1 << 22)) == 0
+    assert path.rate == RATE_MAXIMUM
+    assert path.rate_clipped == [1, 1, 1, 0, 0, 0]
+
+
+def test_rate_clipped_is_zero_without_a_correction(monkeypatch):
+    path = loop_path(0)
+    assert clipped_bit(forced_solve(path, monkeypatch, -(1 << 30))) == 1
+
+    # at the limit with the loop off, and with a solve that is not valid
+    path.enable = 0
+    packet = forced_solve(path, monkeypatch, -(1 << 30))
+    assert (clipped_bit(packet), packet[0].data & 1, path.rate) == (0, 0, RATE_MINIMUM)
+    path.enable = 1
+    packet = forced_solve(path, monkeypatch, 0, valid=0)
+    assert (clipped_bit(packet), packet[0].data & 0x7, path.rate) == (0, 0b110, RATE_MINIMUM)
+    assert clipped_bit(forced_solve(path, monkeypatch, -1)) == 1
+
+
+def test_rate_clipped_cleared_by_reset(monkeypatch):
+    path = loop_path(RATE_MAXIMUM)
+    assert clipped_bit(forced_solve(path, monkeypatch, 1 << 30)) == 1
+    path.reset()
+    assert (path.rate, path.rate_clipped) == (0, [])
+
+    # the first packet after the reset carries its own solve's flag
+    monkeypatch.undo()
+    output, loads = model.tone_path([model.tone_word(k, (1000, 2000), last=int(k == 2047))
+                                     for k in (0, 1023, 1024, 2047)], path)
+    assert output[-1].data == model.KIND_LOST << 28
+    assert loads == [(0, 0)]
+    path.ki = 0
+    assert clipped_bit(forced_solve(path, monkeypatch, 1 << 23)) == 1
+    assert path.rate == RATE_MAXIMUM

@@ -24,6 +24,7 @@ module loop_filter (
   output logic [31:0] theta,
 
   output logic        applied,
+  output logic        rate_clipped,
   output logic [11:0] symbol_count,
   output logic        correction_done
 );
@@ -36,6 +37,7 @@ module loop_filter (
   logic [5:0]         rotation_shift;
   logic signed [32:0] rate_sum;
   logic [23:0]        rate_next;
+  logic               rate_over;
 
   // scale the drift by the gains
   assign correct      = loop_enable && !weight_low && !denom_low;
@@ -51,6 +53,8 @@ module loop_filter (
   // integrate the rate with saturation
   assign rate_sum = 33'($signed(nco_rate)) + 33'(integral);
 
+  assign rate_over = (rate_sum > 33'sd8388607) || (rate_sum < -33'sd8388608);
+
   always_comb begin
     if (rate_sum > 33'sd8388607) begin
       rate_next = 24'h7fffff;
@@ -64,14 +68,16 @@ module loop_filter (
   // load the NCO and the rotation in the cycle after the solve
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      nco_load <= 1'b0;
-      nco_rate <= 24'd0;
-      theta    <= 32'd0;
-      applied  <= 1'b0;
+      nco_load     <= 1'b0;
+      nco_rate     <= 24'd0;
+      theta        <= 32'd0;
+      applied      <= 1'b0;
+      rate_clipped <= 1'b0;
     end else begin
       nco_load <= solve_valid;
       if (solve_valid) begin
-        applied <= correct;
+        applied      <= correct;
+        rate_clipped <= correct && rate_over;
         if (correct) begin
           nco_rate <= rate_next;
           theta    <= theta - rotation_step;

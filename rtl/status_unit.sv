@@ -13,6 +13,7 @@ module status_unit (
   // loop update
   input  logic        nco_load,
   input  logic        applied,
+  input  logic        rate_clipped,
   input  logic [11:0] symbol_count,
   input  logic [23:0] nco_rate,
   input  logic [7:0]  lost_count,
@@ -56,7 +57,7 @@ module status_unit (
       2'd0:    next_data = {4'h1, symbol_count, 13'd0, delta_low, weight_short, applied};
       2'd1:    next_data = delta;
       2'd2:    next_data = {{8{nco_rate[23]}}, nco_rate};
-      default: next_data = {4'h2, 20'd0, lost};
+      default: next_data = {4'h2, 19'd0, rate_clipped, lost};
     endcase
   end
 

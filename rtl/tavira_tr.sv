@@ -96,6 +96,7 @@ module tavira_tr #(
   logic        dm_pop;
 
   logic        loop_applied;
+  logic        loop_rate_clipped;
   logic [11:0] symbol_count;
 
   // Scan chains are stitched in layout
@@ -228,6 +229,7 @@ module tavira_tr #(
     .nco_rate        (nco_rate),
     .theta           (theta),
     .applied         (loop_applied),
+    .rate_clipped    (loop_rate_clipped),
     .symbol_count    (symbol_count),
     .correction_done (correction_done)
   );
@@ -242,6 +244,7 @@ module tavira_tr #(
     .denom_low    (solve_denom_low),
     .nco_load     (nco_load),
     .applied      (loop_applied),
+    .rate_clipped (loop_rate_clipped),
     .symbol_count (symbol_count),
     .nco_rate     (nco_rate),
     .lost_count   (lost_count),
