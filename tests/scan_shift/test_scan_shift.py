@@ -68,7 +68,7 @@ def main():
     held = arguments.work / "held.v"
     held.write_text(rewire(text, held_flop, "SCE", "1'b0"))
     spare = arguments.work / "spare.v"
-    spare.write_text(rewire(text, spare_flop, "D", netlist.pins[cut_flop]["SCD"]))
+    spare.write_text(rewire(text, spare_flop, "D", netlist.pins[cut_flop]["SCE"]))
 
     results = [
         run("missing", arguments.work / "no_such_netlist.v", ["is missing"]),
