@@ -10,10 +10,10 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_VIEWS = $(HANDOFF_DIR)/views
 HANDOFF_THREADS ?= $(TOOL_THREADS)
 
-# Inputs: the final routed database, the final DEF that sign-off reads
-# (build/flow/tavira_tr.final.def, which keeps the keep-out's routing
+# Inputs: the final routed database of the layout that LAYOUT selects, the
+# DEF of it that sign-off reads (which keeps the keep-out's routing
 # obstructions), the GDS, and the sign-off run on that DEF
-HANDOFF_DATABASE ?= $(RESULTS)/6_final.odb
+HANDOFF_DATABASE ?= $(FINAL_DATABASE)
 HANDOFF_DEF ?= $(FINAL_DEF)
 HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
@@ -25,8 +25,10 @@ HANDOFF_SDC = $(HANDOFF_VIEWS)/sdc/func.sdc $(HANDOFF_VIEWS)/sdc/shift.sdc
 HANDOFF_PLATFORM_FILES = dont_use.txt cts_cells.txt hold_cells.txt tap_fill_decap.txt rc_table.tcl rc_fit.json \
 	margins.tcl platform.mk make_platform.py net_lengths.tcl
 HANDOFF_PLATFORM = $(foreach file,$(HANDOFF_PLATFORM_FILES),$(HANDOFF_VIEWS)/platform/$(file))
+HANDOFF_CHAINS = $(HANDOFF_VIEWS)/scan/$(DESIGN)_chains.txt
 HANDOFF_ALL = $(HANDOFF_VIEWS)/gds/$(DESIGN).gds $(HANDOFF_VIEWS)/lef/$(DESIGN).lef \
-	$(HANDOFF_VIEWS)/netlist/$(DESIGN).v $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_PLATFORM)
+	$(HANDOFF_VIEWS)/netlist/$(DESIGN).v $(HANDOFF_CHAINS) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+	$(HANDOFF_PLATFORM)
 HANDOFF_CHECK = python3 tests/check_handoff.py --rtl rtl/$(DESIGN).sv --def $(HANDOFF_DEF) --config flow/config.mk \
 	--corners $(HANDOFF_CORNERS) --source-gds $(HANDOFF_GDS) --signoff-report $(HANDOFF_SIGNOFF)/report.json
 
@@ -53,6 +55,11 @@ $(HANDOFF_VIEWS)/lef/$(DESIGN).lef $(HANDOFF_VIEWS)/netlist/$(DESIGN).v &: $(HAN
 	  $(LAYOUT_EXE) -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1
 	python3 flow/footprint.py --def $(HANDOFF_DEF) --abstract $(HANDOFF_DIR)/abstract.lef \
 	  --output $(HANDOFF_VIEWS)/lef/$(DESIGN).lef
+
+# Scan chains in shift order, traced from the netlist view
+$(HANDOFF_CHAINS): $(HANDOFF_VIEWS)/netlist/$(DESIGN).v tests/scan_shift/scan_shift.py
+	@mkdir -p $(@D)
+	python3 tests/scan_shift/scan_shift.py --netlist $< --write-chains $@
 
 # The model counts an input's driving cell into every arc from it, the clock
 # ports' too, so the views are written from the functional constraints
@@ -103,7 +110,7 @@ $(HANDOFF_VIEWS)/MANIFEST: $(HANDOFF_ALL)
 # case gives the file, the command that writes the bad copy from $good to
 # $bad, the failure that the check must report, and what the bad copy is.
 HANDOFF_FAULT = $(HANDOFF_DIR)/fault
-HANDOFF_FAULT_CASES = pin keepout-obs keepout-pin keepout-gds corner
+HANDOFF_FAULT_CASES = pin keepout-obs keepout-pin keepout-gds corner chains
 handoff-fault: $(addprefix handoff-fault-,$(HANDOFF_FAULT_CASES))
 
 handoff-fault-pin: FAULT_VIEW = lef/$(DESIGN).lef
@@ -136,6 +143,13 @@ handoff-fault-corner: FAULT_WRITE = sed 's/$(DESIGN)_ss_100C_1v60/$(DESIGN)_ff_n
 	$(HANDOFF_VIEWS)/lib/$(DESIGN)_ss_100C_1v60.lib > $$bad
 handoff-fault-corner: FAULT_REPORT = Liberty: ff_n40C_1v95 clock-to-output
 handoff-fault-corner: FAULT_CASE = a fast view with the slow clock-to-output
+
+handoff-fault-chains: FAULT_VIEW = scan/$(DESIGN)_chains.txt
+handoff-fault-chains: FAULT_WRITE = awk '/^chain / { chain = $$2 } \
+	chain == 1 && !/^chain / && !swapped { if (held == "") { held = $$0; next } print; print held; swapped = 1; next } \
+	{ print }' $$good > $$bad
+handoff-fault-chains: FAULT_REPORT = Scan: the description differs from the netlist, chain 1 flop 1 is
+handoff-fault-chains: FAULT_CASE = a chain description with the first two flops of chain 1 swapped
 
 handoff-fault-%: $(HANDOFF_VIEWS)/MANIFEST
 	@test -n "$(FAULT_VIEW)" || { echo "Hand-off fault: no case named $*"; exit 1; }
