@@ -10,6 +10,9 @@ from pathlib import Path
 
 import klayout.db as db
 
+sys.path.insert(0, str(Path(__file__).resolve().parent / "scan_shift"))
+import scan_shift  # noqa: E402
+
 PLATFORM_FILES = ["dont_use.txt", "cts_cells.txt", "hold_cells.txt", "tap_fill_decap.txt", "rc_table.tcl",
                   "rc_fit.json", "margins.tcl", "platform.mk", "make_platform.py", "net_lengths.tcl"]
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
@@ -487,6 +490,21 @@ def check_liberty(views, design, corners, ports):
                    f"{slower}'s {outputs[slower]:.3f} ns, as written with its own corner alone")
 
 
+def check_scan(netlist, description):
+    try:
+        traced = scan_shift.netlist_chains(netlist)
+        described = scan_shift.read_chains(description)
+    except scan_shift.DescriptionError as problem:
+        report(False, f"Scan: the chains cannot be compared, {problem}")
+        return
+    difference = scan_shift.compare_chains(traced, described)
+    flops = sum(chain["length"] for chain in traced)
+    if difference:
+        report(False, f"Scan: the description differs from the netlist, {difference}")
+    else:
+        report(True, f"Scan: the description matches the netlist's {len(traced)} chains, {flops} flops in shift order")
+
+
 def check_signoff(path, def_file, gds_file):
     if not path.is_file():
         report(False, f"sign-off: no report at {path}, the extraction has not run")
@@ -549,7 +567,8 @@ def main():
     design = arguments.design
 
     # files
-    expected = [f"gds/{design}.gds", f"lef/{design}.lef", f"netlist/{design}.v", "sdc/func.sdc", "sdc/shift.sdc"]
+    expected = [f"gds/{design}.gds", f"lef/{design}.lef", f"netlist/{design}.v", f"scan/{design}_chains.txt",
+                "sdc/func.sdc", "sdc/shift.sdc"]
     expected += [f"lib/{design}_{corner}.lib" for corner in arguments.corners]
     expected += [f"spef/{design}_{corner}.spef" for corner in arguments.corners]
     expected += [f"platform/{name}" for name in PLATFORM_FILES]
@@ -588,6 +607,7 @@ def main():
     module, netlist_ports, instances = read_netlist(views / f"netlist/{design}.v")
     report(module == design, f"netlist: module {module}, {len(instances)} instances")
     compare_ports("netlist", netlist_ports, ports)
+    check_scan(views / f"netlist/{design}.v", views / f"scan/{design}_chains.txt")
 
     check_liberty(views, design, arguments.corners, ports)
 

@@ -37,6 +37,28 @@ def expect_failure(name, command, expected):
     return True
 
 
+def expect_success(name, command):
+    print(f"test_scan_shift: case {name}", flush=True)
+    run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if run.returncode != 0:
+        print(run.stdout)
+        print(f"test_scan_shift: case {name} failed (status {run.returncode})")
+        return False
+    print(f"test_scan_shift: case {name} passed: {run.stdout.strip().splitlines()[-1]}", flush=True)
+    return True
+
+
+def swap_flops(text, chain, position):
+    """Swap one flop of a chain description with the next one."""
+    lines = text.splitlines()
+    header = next((number for number, line in enumerate(lines) if line.startswith(f"chain {chain} ")), None)
+    if header is None:
+        sys.exit(f"test_scan_shift: the description has no chain {chain}")
+    first = header + position
+    lines[first], lines[first + 1] = lines[first + 1], lines[first]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
@@ -76,10 +98,26 @@ def main():
         run("held", held, ["chain 5: the pattern never came out"]),
         run("spare", spare, ["scan flops are in no chain"]),
     ]
-    if not all(results):
-        print(f"test_scan_shift: FAIL, {results.count(False)} of {len(results)} bad netlists passed")
+
+    # write the chain description and compare it with the netlist unchanged
+    description = arguments.work / "chains.txt"
+    describe = [sys.executable, str(HERE / "scan_shift.py"), "--netlist", str(arguments.netlist)]
+    if not (expect_success("write-chains", describe + ["--write-chains", str(description)])
+            and expect_success("check-chains", describe + ["--check-chains", str(description)])):
+        print("test_scan_shift: FAIL, the chain description of the netlist as it stands was refused")
         return 1
-    print(f"test_scan_shift: PASS, all {len(results)} bad netlists failed")
+
+    # swap two flops in the middle of chain 7
+    position = len(traced[7][0]) // 2
+    swapped = arguments.work / "chains_swapped.txt"
+    swapped.write_text(swap_flops(description.read_text(), 7, position))
+    results.append(expect_failure("swapped", describe + ["--check-chains", str(swapped)],
+                                  [f"chain 7 flop {position} is {scan_shift.plain(traced[7][0][position])}"]))
+
+    if not all(results):
+        print(f"test_scan_shift: FAIL, {results.count(False)} of {len(results)} bad cases passed")
+        return 1
+    print(f"test_scan_shift: PASS, all {len(results)} bad cases failed")
     return 0
 
 
