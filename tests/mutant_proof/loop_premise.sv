@@ -19,6 +19,7 @@ module loop_premise (
   logic [23:0] nco_rate;
   logic [31:0] theta;
   logic        applied;
+  logic        rate_clipped;
   logic [11:0] symbol_count;
   logic        correction_done;
 

@@ -18,6 +18,7 @@ module rate_premise (
   logic [23:0] nco_rate;
   logic [31:0] theta;
   logic        applied;
+  logic        rate_clipped;
   logic [11:0] symbol_count;
   logic        correction_done;
 

@@ -14,6 +14,7 @@ module status_miter (
   input logic        denom_low,
   input logic        nco_load,
   input logic        applied,
+  input logic        rate_clipped,
   input logic [11:0] symbol_count,
   input logic [23:0] nco_rate,
   input logic [7:0]  lost_count
@@ -27,7 +28,7 @@ module status_miter (
 
   status_unit u_design (
     .clk, .rst_n, .solve_valid, .solve_delta, .weight_low, .denom_low,
-    .nco_load, .applied, .symbol_count, .nco_rate, .lost_count,
+    .nco_load, .applied, .rate_clipped, .symbol_count, .nco_rate, .lost_count,
     .out_valid (design_valid),
     .out_data  (design_data),
     .out_index (design_index),
@@ -37,7 +38,7 @@ module status_miter (
 
   status_unit_mutant u_mutant (
     .clk, .rst_n, .solve_valid, .solve_delta, .weight_low, .denom_low,
-    .nco_load, .applied, .symbol_count, .nco_rate, .lost_count,
+    .nco_load, .applied, .rate_clipped, .symbol_count, .nco_rate, .lost_count,
     .out_valid (mutant_valid),
     .out_data  (mutant_data),
     .out_index (mutant_index),
