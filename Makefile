@@ -11,7 +11,7 @@ RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/base
 LOGS = $(BUILD_FLOW)/logs/sky130hd/$(DESIGN)/base
 REPORTS = $(BUILD_FLOW)/reports/sky130hd/$(DESIGN)/base
 
-.PHONY: all help synth eco-synth eco outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
+.PHONY: all help synth eco-synth eco picture-eco outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
 all: place
 
 help:
@@ -33,7 +33,7 @@ help:
 	@echo "make clip-cases       each rate clipped scenario alone through the block bench (CASES_RTL=DIR for other RTL)"
 	@echo "make clip-cases-release  the same on release 1.2's RTL, where every scenario must fail"
 	@echo "make cases-bench      the block bench's cases as design.json lists them, in the simulator"
-	@echo "make handoff-fault    the hand-off check on five bad views (a lost pin, shapes in the keep-out corner, slow delays in the fast view), each of which must fail"
+	@echo "make handoff-fault    the hand-off check on six bad views (a lost pin, shapes in the keep-out corner, slow delays in the fast view, two flops swapped in the chain description), each of which must fail"
 
 # Kit
 KIT = $(PDK_ROOT)/sky130A/libs.ref
@@ -181,13 +181,11 @@ place: $(RESULTS)/3_5_place_dp.odb
 # 6_final.def, which the GDS merge reads. Sign-off, the checks and the
 # hand-off read the DEF written from the final database instead, which keeps
 # the keep-out's obstructions on every layer.
-FINAL_DEF = $(BUILD_FLOW)/$(DESIGN).final.def
-FINAL_GDS = $(BUILD_FLOW)/$(DESIGN).gds
-FINAL_NETLIST = $(BUILD_FLOW)/$(DESIGN).final.v
-BASE_FINAL_DEF = $(FINAL_DEF)
-BASE_FINAL_NETLIST = $(FINAL_NETLIST)
+BASE_FINAL_DEF = $(BUILD_FLOW)/$(DESIGN).final.def
+BASE_FINAL_GDS = $(BUILD_FLOW)/$(DESIGN).gds
+BASE_FINAL_NETLIST = $(BUILD_FLOW)/$(DESIGN).final.v
 CAPTURE_CTS_REPORT = $(BUILD_FLOW)/$(DESIGN).capture_clock.cts.txt
-CAPTURE_FINAL_REPORT = $(BUILD_FLOW)/$(DESIGN).capture_clock.final.txt
+CAPTURE_FINAL_REPORT = $(LAYOUT_DIR)/$(DESIGN).capture_clock.final.txt
 CAPTURE_FAULT_DATABASE = $(BUILD_FLOW)/capture_fault/4_cts.odb
 SLOW_CAPTURE_LIBS = $(SLOW_CELL_LIB) $(SRAM_LIBS)
 FAST_CAPTURE_LIBS = $(FAST_CELL_LIB) $(SRAM_LIBS)
@@ -215,21 +213,21 @@ $(RESULTS)/6_final.odb: $(STAMPS)/6_report.sha $(RESULTS)/5_route.odb
 cts: $(CAPTURE_CTS_REPORT)
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-final: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(CAPTURE_FINAL_REPORT)
+final: $(BASE_FINAL_GDS) $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST)
 
 # GDS from the final DEF, with the pin shapes copied from datatype 16 to 20
 # so that the drawn wires reach them in the decks. The stream also writes the
 # DEF's blockages as marker shapes and a boundary over the whole die, so both
 # are shaped to the block's footprint, and no shape lies in the keep-out.
-$(FINAL_GDS): $(RESULTS)/6_final.odb $(FINAL_DEF) flow/gds_pins.py flow/footprint.py
+$(BASE_FINAL_GDS): $(RESULTS)/6_final.odb $(BASE_FINAL_DEF) flow/gds_pins.py flow/footprint.py
 	rm -f $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
 	$(RUN_LAYOUT) do-gds
 	klayout -zz -rd input=$(RESULTS)/6_final.gds -rd output=$(BUILD_FLOW)/$(DESIGN).pins.gds -r flow/gds_pins.py
-	python3 flow/footprint.py --def $(FINAL_DEF) --gds-input $(BUILD_FLOW)/$(DESIGN).pins.gds --gds-output $@
+	python3 flow/footprint.py --def $(BASE_FINAL_DEF) --gds-input $(BUILD_FLOW)/$(DESIGN).pins.gds --gds-output $@
 
 # Final DEF, and the routed netlist without taps, fill and decap
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(RESULTS)/6_final.odb flow/export.tcl
-	$(call WRITE_VIEWS,$<,$(FINAL_DEF),$(FINAL_NETLIST))
+$(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST) &: $(RESULTS)/6_final.odb flow/export.tcl
+	$(call WRITE_VIEWS,$<,$(BASE_FINAL_DEF),$(BASE_FINAL_NETLIST))
 
 # Metal-only ECO on the routed base layout: a plan that wires spare cells of
 # the base into the logic that the RTL adds, the rewiring and incremental
@@ -261,13 +259,47 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF) flow/gds_pins.py f
 	python3 flow/footprint.py --def $(ECO_FINAL_DEF) --gds-input $(ECO_DIR)/$(DESIGN).pins.gds --gds-output $@
 eco: $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST)
 
+# The layout that sign-off, the project's checks on the final layout and the
+# hand-off judge: the ECO (LAYOUT=eco) or the base layout (LAYOUT=base)
+LAYOUT = eco
+ifeq ($(LAYOUT),eco)
+LAYOUT_DIR = $(ECO_DIR)
+FINAL_DATABASE = $(ECO_RESULTS)/6_final.odb
+FINAL_DEF = $(ECO_FINAL_DEF)
+FINAL_GDS = $(ECO_FINAL_GDS)
+FINAL_NETLIST = $(ECO_FINAL_NETLIST)
+FINAL_SYNTH = $(ECO_SYNTH_DIR)/$(DESIGN).v
+else ifeq ($(LAYOUT),base)
+LAYOUT_DIR = $(BUILD_FLOW)
+FINAL_DATABASE = $(RESULTS)/6_final.odb
+FINAL_DEF = $(BASE_FINAL_DEF)
+FINAL_GDS = $(BASE_FINAL_GDS)
+FINAL_NETLIST = $(BASE_FINAL_NETLIST)
+FINAL_SYNTH = $(SYNTH_DIR)/$(DESIGN).v
+else
+$(error LAYOUT is eco or base, not $(LAYOUT))
+endif
+
+# The ECO's cells and new nets, close up, from the plan's record
+ECO_PICTURE = runs/$(DESIGN)_eco.png
+picture-eco: $(ECO_PICTURE)
+$(ECO_PICTURE): $(ECO_FINAL_DEF) $(ECO_SUMMARY) flow/picture_eco.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=$(ECO_DIR)/picture_eco.png PICTURE_WIDTH=960 \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  PICTURE_CLUSTER=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cluster"])' $(ECO_SUMMARY)) \
+	  PICTURE_ECO_CELLS="$$(python3 -c 'import json, sys; s = json.load(open(sys.argv[1])); \
+	    print(" ".join("{" + c["eco"] + "}" for c in s["cells"].values()) + " " + " ".join("{" + m[0] + "}" for m in s["moved_pins"]))' $(ECO_SUMMARY))" \
+	  PICTURE_ECO_NETS="$$(python3 -c 'import json, sys; print(" ".join("{" + n + "}" for n in json.load(open(sys.argv[1]))["new_nets"].values()))' $(ECO_SUMMARY))" \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/picture_eco.tcl
+	magick $(ECO_DIR)/picture_eco.png -colors 64 PNG8:$@
+
 # Read-data capture clocks against each macro's clk1, after the tree and on
 # the routed design, at the slow and the fast corner
 $(CAPTURE_CTS_REPORT): $(RESULTS)/4_cts.odb flow/capture_clock.tcl $(RC_FILE)
 	$(call RUN_CAPTURE_CHECK,$<,slow,$(SLOW_CAPTURE_LIBS),,$@.slow)
 	$(call RUN_CAPTURE_CHECK,$<,fast,$(FAST_CAPTURE_LIBS),,$@.fast)
 	cat $@.slow $@.fast > $@
-$(CAPTURE_FINAL_REPORT): $(RESULTS)/6_final.odb flow/capture_clock.tcl
+$(CAPTURE_FINAL_REPORT): $(FINAL_DATABASE) flow/capture_clock.tcl
 	$(call RUN_CAPTURE_CHECK,$<,slow,$(SLOW_CAPTURE_LIBS),$(MAX_RC_RULES),$@.slow)
 	$(call RUN_CAPTURE_CHECK,$<,fast,$(FAST_CAPTURE_LIBS),$(MIN_RC_RULES),$@.fast)
 	cat $@.slow $@.fast > $@
@@ -316,8 +348,8 @@ signoff:
 signoff-capture: $(CAPTURE_FINAL_REPORT)
 	@cat $<
 # SIGNOFF_FLAGS=--release makes the whole run the release run, with its bars.
-signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(RESULTS)/6_final.odb
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DATABASE) $(FINAL_SYNTH)
+	signoff run signoff/$(DESIGN).toml -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 
 # CI: the sign-off checks of the RTL and bench, the flow through placement
 # with its checks, equivalence, early sign-off
@@ -370,12 +402,14 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 # Routed picture with the macros, logic cells, supply straps, pins and
 # keep-out, from the final DEF with the keep-out's obstructions
-ROUTED_PICTURE = runs/$(DESIGN)_routed.png
+ROUTED_PICTURE_eco = runs/$(DESIGN)_routed.png
+ROUTED_PICTURE_base = runs/$(DESIGN)_base.png
+ROUTED_PICTURE = $(ROUTED_PICTURE_$(LAYOUT))
 picture-routed: $(ROUTED_PICTURE)
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture_layout.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(BUILD_FLOW)/picture_routed.png PICTURE_WIDTH=960 \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(LAYOUT_DIR)/picture_routed.png PICTURE_WIDTH=960 \
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" openroad -no_init -threads $(TOOL_THREADS) -exit flow/picture_layout.tcl
-	magick $(BUILD_FLOW)/picture_routed.png -colors 32 PNG8:$@
+	magick $(LAYOUT_DIR)/picture_routed.png -colors 32 PNG8:$@
 
 clean-flow:
 	rm -rf $(BUILD_FLOW)/results $(BUILD_FLOW)/logs $(BUILD_FLOW)/reports $(BUILD_FLOW)/objects $(STAMPS)

@@ -274,7 +274,7 @@ def main():
         return sum(distance(centre, anchor) for anchor in anchors)
     cluster = min(sorted(clusters), key=cluster_cost)
     cells = clusters[cluster]
-    needed = ["aoi21_0", "inv_0", "inv_1", "mux2_0", "nand2_0", "nand2_1", "flop_0"]
+    needed = ["aoi21_0", "nand2_0", "nand2_1", "mux2_0", "inv_0", "flop_0"]
     for suffix in needed:
         if suffix not in cells:
             fail(f"cluster {cluster} has no {suffix}")
@@ -304,19 +304,17 @@ def main():
         if nets[role] is None:
             fail(f"no net gives {role}")
         log(f"{role}: {nets[role]} ({count} nets with that function)")
-    # the select may be solve_valid or its complement, with the mux's inputs
-    # swapped to match, whichever is driven nearer
-    choices = []
-    for inverted in (False, True):
-        net, count = nearest_net("solve_valid", inverted=inverted, pool=valid_pool)
-        if net is None:
-            continue
-        driver = netlist.driver[net][0]
-        choices.append((distance(locations[driver][:2], centre), inverted, net, count))
-    if not choices:
-        fail("no net gives solve_valid or its complement")
-    _distance, select_inverted, nets["solve_valid"], count = min(choices)
-    log(f"solve_valid{' (inverted)' if select_inverted else ''}: {nets['solve_valid']} ({count} nets)")
+    # The hold term takes solve_valid's complement, from an inverter of the
+    # spare cluster where no net of the logic carries it.
+    nets["solve_valid_n"], count = nearest_net("solve_valid", inverted=True, pool=valid_pool)
+    valid_inverter = nets["solve_valid_n"] is None
+    if valid_inverter:
+        nets["solve_valid"], count = nearest_net("solve_valid", pool=valid_pool)
+        if nets["solve_valid"] is None:
+            fail("no net gives solve_valid or its complement")
+        log(f"solve_valid: {nets['solve_valid']} ({count} nets), inverted in the cluster")
+    else:
+        log(f"solve_valid inverted: {nets['solve_valid_n']} ({count} nets)")
     nets["data_8"] = netlist.pins[data_flop]["D"]
 
     # clock, reset and scan enable from the core_clk flops nearest the spare flop
@@ -366,39 +364,44 @@ def main():
     name["flop_0"] = flag_name
     new_nets = {
         "clip_n": "eco_rate_clipped_n",
-        "clip": "eco_rate_clipped_next",
+        "hold_n": "eco_rate_clipped_hold_n",
         "flag_d": "eco_rate_clipped_d",
-        "word_n": "eco_word_3_clipped_n",
-        "data_n": "eco_data_8_n",
         "data": "eco_data_8",
         "flag": flag_net,
     }
+    if valid_inverter:
+        new_nets["valid_n"] = "eco_solve_valid_n"
+        nets["solve_valid_n"] = new_nets["valid_n"]
+
+    # The flag's next state is clip | (!solve_valid & flag), since clip holds
+    # solve_valid in it, and the word-3 data bit is a select, since the old
+    # data bit is 0 whenever the word is 3.
     connections = [
         ("aoi21_0", "A1", nets["load"]),
         ("aoi21_0", "A2", nets["load_low_or_idle"]),
         ("aoi21_0", "B1", nets["load_high"]),
         ("aoi21_0", "Y", new_nets["clip_n"]),
-        ("inv_0", "A", new_nets["clip_n"]),
-        ("inv_0", "Y", new_nets["clip"]),
-        ("mux2_0", "A1" if select_inverted else "A0", new_nets["flag"]),
-        ("mux2_0", "A0" if select_inverted else "A1", new_nets["clip"]),
-        ("mux2_0", "S", nets["solve_valid"]),
-        ("mux2_0", "X", new_nets["flag_d"]),
+        ("nand2_0", "A", nets["solve_valid_n"]),
+        ("nand2_0", "B", new_nets["flag"]),
+        ("nand2_0", "Y", new_nets["hold_n"]),
+        ("nand2_1", "A", new_nets["clip_n"]),
+        ("nand2_1", "B", new_nets["hold_n"]),
+        ("nand2_1", "Y", new_nets["flag_d"]),
         ("flop_0", "D", new_nets["flag_d"]),
         ("flop_0", "CLK", nets["clock"]),
         ("flop_0", "RESET_B", nets["reset"]),
         ("flop_0", "SCE", nets["scan_enable"]),
         ("flop_0", "SCD", nets["scan_in"]),
         ("flop_0", "Q", new_nets["flag"]),
-        ("nand2_0", "A", nets["word_3"]),
-        ("nand2_0", "B", new_nets["flag"]),
-        ("nand2_0", "Y", new_nets["word_n"]),
-        ("inv_1", "A", nets["data_8"]),
-        ("inv_1", "Y", new_nets["data_n"]),
-        ("nand2_1", "A", new_nets["data_n"]),
-        ("nand2_1", "B", new_nets["word_n"]),
-        ("nand2_1", "Y", new_nets["data"]),
+        ("mux2_0", "A0", nets["data_8"]),
+        ("mux2_0", "A1", new_nets["flag"]),
+        ("mux2_0", "S", nets["word_3"]),
+        ("mux2_0", "X", new_nets["data"]),
     ]
+    if valid_inverter:
+        connections += [("inv_0", "A", nets["solve_valid"]), ("inv_0", "Y", new_nets["valid_n"])]
+    else:
+        needed.remove("inv_0")
     moved = [(data_flop, "D", new_nets["data"]), (next_flop, "SCD", new_nets["flag"])]
 
     lines = [
@@ -421,7 +424,7 @@ def main():
         "cells": {suffix: {"base": cells[suffix][0], "eco": name[suffix], "master": cells[suffix][3]}
                   for suffix in needed},
         "nets": nets,
-        "select_inverted": bool(select_inverted),
+        "solve_valid_inverted_in_cluster": bool(valid_inverter),
         "new_nets": new_nets,
         "chain": {"previous": previous_flop, "next": next_flop},
         "anchors_um": {"cluster_centre": [round(centre[0], 2), round(centre[1], 2)]},

@@ -22,6 +22,7 @@ scan-shift-final: $(FINAL_NETLIST) tests/scan_shift/scan_shift.py tests/scan_shi
 	$(CHECK_SIMULATOR)
 	python3 tests/scan_shift/scan_shift.py --netlist $(FINAL_NETLIST) --work $(VERIFY_DIR)/scan_shift_final \
 	  --simulator '$(SIMULATE_NETLIST)'
+	python3 tests/scan_shift/scan_shift.py --netlist $(FINAL_NETLIST) --write-chains $(LAYOUT_DIR)/$(DESIGN)_chains.txt
 
 # both resets and each alone from an unknown start, then the bad netlists
 xcheck: $(SYNTH_DIR)/$(DESIGN).v tests/xcheck/xcheck.py tests/xcheck/xcheck_tb.sv tests/gate_simulation.py

@@ -32,7 +32,7 @@ $(TIMING_CHECK_DIR)/clock_tree.tsv: $(RESULTS)/4_cts.odb tests/endpoint_slack.tc
 $(TIMING_CHECK_DIR)/global_route.tsv: $(RESULTS)/5_1_grt.odb tests/endpoint_slack.tcl $(SDC) $(RC_FILE)
 	@mkdir -p $(@D)
 	$(call STAGE_SLACK,global_route,$<,$(RC_FILE),$@)
-$(TIMING_CHECK_DIR)/extracted.tsv: $(RESULTS)/6_final.odb tests/endpoint_slack.tcl $(SDC) $(EXTRACTED_SPEF)
+$(TIMING_CHECK_DIR)/extracted.tsv: $(FINAL_DATABASE) tests/endpoint_slack.tcl $(SDC) $(EXTRACTED_SPEF)
 	@mkdir -p $(@D)
 	$(call STAGE_SLACK,extracted,$<,$(RC_FILE),$@)
 
@@ -93,7 +93,28 @@ rc-fit: $(RESULTS)/5_1_grt.odb $(TIMING_CHECK_DIR)/extracted.tsv platform/net_le
 # extraction at the slow corner
 WORST_PATHS = $(TIMING_CHECK_DIR)/worst_paths.txt
 worst-paths: $(WORST_PATHS)
-$(WORST_PATHS): $(RESULTS)/6_final.odb tests/worst_paths.tcl $(SDC) $(EXTRACTED_SPEF)
+$(WORST_PATHS): $(FINAL_DATABASE) tests/worst_paths.tcl $(SDC) $(EXTRACTED_SPEF)
 	@mkdir -p $(@D)
 	$(call RUN_LAYOUT_SCRIPT,tests/worst_paths.tcl,PATHS_DATABASE=$< PATHS_SDC=$(SDC) PATHS_SPEF=$(EXTRACTED_SPEF) \
 	  PATHS_LIBS="$(SLOW_CAPTURE_LIBS)" PATHS_COUNT=10 PATHS_REPORT=$@)
+
+# Setup and hold of the metal-only ECO's endpoints, one session for each mode
+# and corner, on the sign-off extraction of the ECO layout
+ECO_PATHS = $(ECO_DIR)/eco_paths.txt
+ECO_PATH_ENDPOINTS = $$(python3 -c 'import json, sys; s = json.load(open(sys.argv[1])); \
+	pins = [s["cells"]["flop_0"]["eco"] + "/D", s["cells"]["flop_0"]["eco"] + "/SCD"] + [m[0] + "/" + m[1] for m in s["moved_pins"]]; \
+	print(" ".join("{" + p.replace("[", "\\[").replace("]", "\\]") + "}" for p in pins))' $(ECO_SUMMARY))
+eco-paths: $(ECO_PATHS)
+$(ECO_PATHS): $(ECO_RESULTS)/6_final.odb $(ECO_SUMMARY) tests/eco_paths.tcl constraints/func.sdc constraints/shift.sdc \
+		$(EXTRACTED_SPEF_DIR)/ss_100C_1v60.spef $(EXTRACTED_SPEF_DIR)/ff_n40C_1v95.spef
+	rm -f $@.*
+	for mode in func shift; do \
+	  $(call RUN_LAYOUT_SCRIPT,tests/eco_paths.tcl,PATHS_DATABASE=$< PATHS_SDC=constraints/$$mode.sdc PATHS_MODE=$$mode \
+	    PATHS_CORNER=ss_100C_1v60 PATHS_LIBS="$(SLOW_CAPTURE_LIBS)" PATHS_SPEF=$(EXTRACTED_SPEF_DIR)/ss_100C_1v60.spef \
+	    PATHS_ENDPOINTS="$(ECO_PATH_ENDPOINTS)" PATHS_REPORT=$@.$$mode.slow) || exit 1; \
+	  $(call RUN_LAYOUT_SCRIPT,tests/eco_paths.tcl,PATHS_DATABASE=$< PATHS_SDC=constraints/$$mode.sdc PATHS_MODE=$$mode \
+	    PATHS_CORNER=ff_n40C_1v95 PATHS_LIBS="$(FAST_CAPTURE_LIBS)" PATHS_SPEF=$(EXTRACTED_SPEF_DIR)/ff_n40C_1v95.spef \
+	    PATHS_ENDPOINTS="$(ECO_PATH_ENDPOINTS)" PATHS_REPORT=$@.$$mode.fast) || exit 1; \
+	done
+	cat $@.func.slow $@.func.fast $@.shift.slow $@.shift.fast > $@
+	@cat $@
