@@ -11,7 +11,7 @@ RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/base
 LOGS = $(BUILD_FLOW)/logs/sky130hd/$(DESIGN)/base
 REPORTS = $(BUILD_FLOW)/reports/sky130hd/$(DESIGN)/base
 
-.PHONY: all help synth eco-synth eco picture-eco outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
+.PHONY: all help synth eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
 all: place
 
 help:
@@ -20,10 +20,16 @@ help:
 	@echo "make place            scan chains, pins, global and detailed placement"
 	@echo "make cts              clock tree, repair, and the read-data capture clock check"
 	@echo "make route            global and detailed route with antenna repair, fill cells"
-	@echo "make final            final database, DEF, netlist and GDS, with the capture clock check"
-	@echo "make signoff          the project's own checks and the whole sign-off on the final layout"
+	@echo "make final            final database, DEF, netlist and GDS of the base layout"
+	@echo "make eco              the metal-only ECO of the base layout: plan, rewiring of spare cells, incremental route, views and GDS"
+	@echo "make signoff          the project's own checks and the whole sign-off on the ECO layout (LAYOUT=base for the base layout)"
+	@echo "make base-check       the base layout's DEF against its recorded hash, with a moved-cell copy that must fail"
+	@echo "make eco-check        layers below mcon and components of the ECO against the base; eco-check-fault on bad copies"
+	@echo "make spare-table      the table of spare cells, used and free, in runs/spare_cells.rst"
+	@echo "make picture-eco      close-up picture of the ECO's cells and nets under runs/"
+	@echo "make eco-paths        setup and hold of the ECO's endpoints on the sign-off extraction"
 	@echo "make floorplan-final  the floorplan check on the final DEF too, keep-out obstructions included"
-	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks and the proof of the surviving mutant, as CI runs them"
+	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks, the proofs of the surviving mutants, the rate clipped scenarios and the ECO check's bad layouts, as CI runs them"
 	@echo "make timing           placed setup timing with the worst paths"
 	@echo "make picture          layout picture of the placed design under runs/"
 	@echo "make picture-routed   layout picture of the routed design with its supply straps, pins and keep-out under runs/"
@@ -259,6 +265,20 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF) flow/gds_pins.py f
 	python3 flow/footprint.py --def $(ECO_FINAL_DEF) --gds-input $(ECO_DIR)/$(DESIGN).pins.gds --gds-output $@
 eco: $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST)
 
+# The base layout that the ECO starts from must be the one whose sign-off was
+# recorded: its final DEF's hash stands in runs/base_layout.sha256, written by
+# make base-hash, and the check must fail on a copy with one coordinate moved.
+BASE_HASH = runs/base_layout.sha256
+base-hash: $(BASE_FINAL_DEF)
+	sha256sum $(BASE_FINAL_DEF) > $(BASE_HASH)
+base-check: $(BASE_FINAL_DEF) $(BASE_HASH)
+	sha256sum --strict --check $(BASE_HASH)
+	@mkdir -p $(ECO_DIR)/base_check
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(BASE_FINAL_DEF) > $(ECO_DIR)/base_check/moved.def
+	@if sed 's|$(BASE_FINAL_DEF)|$(ECO_DIR)/base_check/moved.def|' $(BASE_HASH) | sha256sum --strict --check > /dev/null 2>&1; then \
+	  echo "Base check: FAIL, a base DEF with one cell moved passed"; exit 1; fi
+	@echo "Base check: the base layout is the recorded one, and a copy with one cell moved fails"
+
 # The layout that sign-off, the project's checks on the final layout and the
 # hand-off judge: the ECO (LAYOUT=eco) or the base layout (LAYOUT=base)
 LAYOUT = eco
@@ -334,8 +354,8 @@ $(PLACED_TIMING): $(RESULTS)/3_5_place_dp.odb flow/timing.tcl $(RC_FILE)
 
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks
 # and the whole sign-off command, each reported
-SIGNOFF_STEPS = signoff-capture capture-fault floorplan-final scan-shift xcheck scan-shift-final xcheck-final signoff-run \
-	rc-correlation stage-margins timing-check-faults
+SIGNOFF_STEPS = signoff-capture capture-fault floorplan-final scan-shift xcheck scan-shift-final xcheck-final \
+	base-check eco-check eco-check-fault signoff-run rc-correlation stage-margins timing-check-faults
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -356,7 +376,8 @@ signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DATABASE) $(FINA
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	@passed=0; failed=0; \
-	for step in ci-model ci-signoff estimator-bench estimator-bench-fault ci-flow ci-equivalence ci-early scan-shift xcheck mutant-proof; do \
+	for step in ci-model ci-signoff estimator-bench estimator-bench-fault ci-flow ci-equivalence ci-early scan-shift xcheck mutant-proof \
+	    clip-cases eco-check-fault-fixture; do \
 	  echo "CI step: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
@@ -425,6 +446,15 @@ include tests/estimator/estimator.mk
 
 # The block bench on the rate clipped scenarios and on the cases
 include tests/cases/cases.mk
+
+# The metal-only ECO against its base, and the table of spare cells
+ECO_BASE_DEF = $(BASE_FINAL_DEF)
+ECO_BASE_GDS = $(BASE_FINAL_GDS)
+ECO_DEF = $(ECO_FINAL_DEF)
+ECO_GDS = $(ECO_FINAL_GDS)
+SPARE_TABLE = runs/spare_cells.rst
+include tests/eco.mk
+eco-check eco-check-fault spare-table: $(BASE_FINAL_DEF) $(BASE_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 
 # Hand-off views for chip integration
 include tools/handoff.mk
