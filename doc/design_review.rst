@@ -233,3 +233,44 @@ B1 in ``runs/``.
      - low
      - The specification gives the RTL's widths.
      - The unit bench's full symbol at the sums' widths.
+
+Changes after release 1.2
+-------------------------
+
+Release 1.2 is commit 19864b8, layout R15, which carried no spare cells, so
+any later change of function would have needed every mask again. The base
+layout R16 keeps release 1.2's RTL and adds a pool of spare cells
+(*Tavira-TR implementation*, section Spare cells). Release 1.3 then makes
+one change of function in metal alone, layout R17 (section Metal-only ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The status packet shows the rate f, but not whether a correction
+       was cut by the rate's saturation, so a line whose clock offset lies
+       beyond the rate's range looks locked while the loop is pinned at
+       its limit.
+     - medium
+     - Word 3 gains bit 8, "rate clipped", by the rule of the
+       specification (*Tavira-TR specification*, section Loop filter, Rate
+       clipped), built from spare cells of R16.
+     - Six scenarios in the loop and reset_core cases, each also run alone
+       and seen to fail on release 1.2's RTL; the extremes and resample
+       cases, whose clipped corrections now show the flag; model tests;
+       sign-off's rtl and equivalence checks on R17.
+   * - C2
+     - The core reset clears the flag, but every packet carries the flag of
+       its own solve, which overwrites it, so the clear can't be seen at the
+       ports. A copy of the RTL without it passes every case.
+     - low
+     - Kept, so that the register starts known in simulation and scan;
+       no port-level test can cover it.
+     - Not covered at the ports; the equivalence checks compare the
+       register's reset pin.

@@ -850,6 +850,173 @@ and the hand-off read ``build/flow/tavira_tr.final.def`` instead, written
 from the final database by ``flow/export.tcl``, which keeps the keep-out's
 obstructions on li1 to met5.
 
+Spare cells
+-----------
+
+The base layout carries a pool of spare cells in its base layers, so that a
+later change of function can be made in metal alone. After the first global
+placement ``flow/spares.tcl`` divides the core into bins of 200 um
+(``SPARE_PITCH``) and puts one cluster at the centre of the logic of every
+bin that holds 100 logic cells or more (``SPARE_MIN_CELLS``). The clusters
+therefore follow the units where the placer put them, the AFE side's
+included. Layout R16 has 46 clusters of 15 cells, 690 cells in all, which
+is 1.8% of the 38,410 logic cells.
+
+.. list-table:: Cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``inv_2``
+     - 2
+     - inversion, and the OR of two terms with a NAND
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - AND and OR terms
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - AND-OR and OR-AND terms in one stage
+   * - ``xor2_2``, ``mux2_2``
+     - 1 each
+     - compare, parity and select, such as a register's hold
+   * - ``buf_4``
+     - 1
+     - a load split or a long wire
+   * - ``dlygate4sd3_1``
+     - 1
+     - hold repair of a new path
+   * - ``sdfrtp_1``
+     - 2
+     - new state, scan flops with an asynchronous reset that fit either
+       domain
+   * - ``conb_1``
+     - 1
+     - tie cell of the cluster
+
+The gates are the size-2 cells, which drive a few hundred microns of wire
+at the slow corner without a buffer. The delay cell is the one that hold
+repair uses, and it is on the don't-use list only to keep synthesis from
+taking it for logic, so the pool takes it with that reason. No other spare
+is on the list. The kit's ``macro_sparecell`` was not taken. Its gates are
+wired to each other and to its tie cell on li1 inside the cell, and only the
+tie output is a pin, so using any of its gates means cutting li1, which is a
+base layer. It also holds no flop, mux or XOR.
+
+Every input pin of a cluster, the flops' clock, reset, scan and data pins
+among them, is tied low by the cluster's tie cell on the net
+``spare_cNN_lo``. The outputs are left open. A flop with its clock tied
+takes no clock power, and held in reset its output stays at 0. The cells
+are named ``spare_cNN_<function>_<k>``. All but the flops are marked don't
+touch, as is the tie net, so repair never resizes, buffers or removes them.
+The flops go without the mark, because the tree builder stops on a flop
+that carries it, and repair never reaches them anyway, since no timed path
+starts or ends at them.
+After detailed placement ``flow/post_detail_place.tcl`` locks every spare
+cell where the legalizer put it, so no later step moves it. They are
+created after scan stitching, so no chain holds them, and their clock pins
+are on the tie net, so the clock tree never reaches them. The floorplan
+check and the scan shift test leave a spare flop out of the chains only
+while every pin but its output is on its tie net.
+
+In R16 half of the logic cells lie within 85 um of a cluster's centre,
+90% within 139 um and 99% within 181 um (Manhattan distance). The farthest
+are the SRAM read-data capture flops and repair buffers beside the macros,
+up to 880 um away. A cluster spans at most 44 um.
+
+``scripts/spare_table.py`` writes the table of every spare instance with
+its master, location and cluster from the final DEF, and marks the cells
+that an ECO has used (run record *Spare cells*).
+
+Metal-only ECO
+--------------
+
+Layout R17 adds the rate clipped flag to the routed base layout R16 in metal
+alone. ``make eco`` runs it as a stage of its own, in the layout variant
+``eco``, from R16's final database.
+
+1. ``make eco-synth`` synthesizes the RTL as it stands with the synthesis
+   script of the base, into ``build/eco/synth``. That netlist names the new
+   register, and sign-off proves the ECO layout equal to it.
+2. ``flow/eco_plan.py`` reads R16's routed netlist and DEF. It drives the
+   rate, delta, gain, control and word registers with 16,384 random values,
+   half of them near the rate's limits, evaluates the logic between them
+   with the Liberty functions, and takes the nets whose values match each
+   term that the new logic needs. Of several equal nets it takes the one
+   driven nearest to the chosen cluster. It picks the cluster nearest to the
+   registers that the change touches, the core_clk leaf, reset and scan
+   enable nets of the core_clk flops nearest to the spare flop, and the
+   chain link between two core_clk flops nearest to it. It writes the plan,
+   ``build/eco/eco_plan.tcl``, and a record of it in JSON. The simulation
+   only chooses nets; sign-off's own checks judge the result.
+3. ``flow/eco.tcl`` renames the spare flop to the register of the new
+   netlist, creates the new nets, starts incremental global routing, moves
+   each pin of the plan from its tie or old net to its new net, destroys
+   the wiring of every touched net, ends the incremental global route and
+   runs detailed routing. It lists every instance's master, place,
+   orientation and status before and after, and stops if they differ. Tap,
+   fill and decap cells are left as they are.
+4. The flow's final report and GDS stream run on the result, as for the
+   base layout.
+
+.. list-table:: Cells of the ECO, layout R17
+   :header-rows: 1
+
+   * - Cell
+     - Connections
+     - Function
+   * - ``spare_c28_aoi21_0`` (``a21oi_2``)
+     - A1 the load term (solve valid and correction applied), A2 the
+       complement of load and not below the range, B1 load and above the
+       range
+     - the complement of ``clip``, a correction that saturates the rate
+   * - ``spare_c28_nand2_0`` (``nand2_2``)
+     - the complement of ``solve_valid``, the flag
+     - hold term
+   * - ``spare_c28_nand2_1`` (``nand2_2``)
+     - the two terms above
+     - the flag's next state, ``clip | (!solve_valid & flag)``
+   * - ``u_loop_filter.rate_clipped$_DFFE_PP0P_``, was ``spare_c28_flop_0``
+       (``sdfrtp_1``)
+     - clock from the leaf ``clknet_leaf_125_core_clk``, the core reset
+       tree, the scan enable tree, and scan input from
+       ``u_status_unit.delta[4]``
+     - the flag
+   * - ``spare_c28_mux2_0`` (``mux2_2``)
+     - the old data bit 8, the flag, and the decode of word 3
+     - data bit 8 of the status word, into ``u_status_unit.out_data[8]``
+
+The flag's next state needs no select, because ``clip`` holds
+``solve_valid`` in it. The old data bit 8 is 0 whenever the word is 3, so
+the select gives the same bit as an OR of the flag's term. A first version
+took ``clip`` through an inverter and a mux selected by ``solve_valid``. Its
+select loaded the flop output of ``solve_valid`` with 1.08 ns of slew at the
+slow corner, and the flag's setup slack was 0.33 ns against 0.90 ns with the
+two NANDs.
+
+The new flop goes into core_clk chain 6 between ``u_status_unit.delta[4]``
+and ``u_status_unit.delta[7]``, which takes that chain from 516 to 517
+flops. ``make scan-shift-final`` writes the chain description of the judged
+layout, every chain's flops in shift order, into
+``build/eco/tavira_tr_chains.txt``, and the hand-off carries the same
+description.
+
+The base layout stays buildable from its own commit. The Makefile writes
+the RTL of commit 19864b8, release 1.2, into ``build/base_rtl`` at every
+call, and synthesis of the base reads it. A committed copy of the base
+netlist would bypass the synthesis that the flow and its equivalence proof
+rest on, and a parameter would leave a switched-off flag in the RTL, whose
+synthesis need not give R15's netlist. The commit gives exactly the RTL that
+release 1.2 signed off, with nothing to keep in step, but a checkout needs
+the project's history, not a bare export. ``make base-check`` compares the
+hash of the base DEF with ``runs/base_layout.sha256``, so that an ECO never
+starts from a base other than the recorded one.
+
+``tests/eco_check.py`` compares R16 and R17 as the mask shop would see
+them: every GDS layer below ``mcon`` must be identical and R17's DEF must
+hold R16's components with the same masters, places and orientations. It
+counts the nets whose wiring changed (run record *Release 1.3*).
+
 Sign-off set-up
 ---------------
 

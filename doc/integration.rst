@@ -59,6 +59,10 @@ that DEF, so they all describe one layout.
    * - Netlist
      - ``netlist/tavira_tr.v``
      - the routed netlist without taps, fill and decap
+   * - Scan chains
+     - ``scan/tavira_tr_chains.txt``
+     - every chain with its clock, length and ports, and its flops in shift
+       order, traced from the netlist view
    * - SPEF
      - ``spef/tavira_tr_CORNER.spef``
      - sign-off's extraction, maximum RC at ``ss_100C_1v60``, nominal at
@@ -80,10 +84,11 @@ view is present and matches its checksum, the LEF, the netlist, each
 Liberty view and each SPEF carry every port of the RTL top with its
 direction, the LEF's size and the GDS's extent equal the die, the keep-out
 corner is free in the LEF and in the GDS, the GDS has as many shapes as the
-signed-off GDS in every cell and on every layer, each Liberty view was
-written at its own corner, and the sign-off report was made on the same
-DEF. ``make handoff-fault`` runs the check on five bad copies of the views,
-and each must fail on its own item.
+signed-off GDS in every cell and on every layer, the scan chain
+description gives the chains of the netlist view flop for flop, each
+Liberty view was written at its own corner, and the sign-off report was
+made on the same DEF. ``make handoff-fault`` runs the check on six bad
+copies of the views, and each must fail on its own item.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +105,8 @@ and each must fail on its own item.
      - GDS with a standard cell placed in the keep-out corner
    * - ``corner``
      - fast Liberty view with the slow view's delays
+   * - ``chains``
+     - scan chain description with the first two flops of chain 1 swapped
 
 Placing the block
 -----------------
@@ -386,7 +393,7 @@ clocks. In ``shift`` both clocks run at 20 MHz with ``scan_en`` and
 ``scan_mode`` high. Each chain shifts on the rising edge of its clock, and
 its output comes straight from its last flop.
 
-.. list-table:: Chains, layout R15
+.. list-table:: Chains, layout R17
    :header-rows: 1
 
    * - Chain
@@ -399,9 +406,29 @@ its output comes straight from its last flop.
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1 to 10
      - ``core_clk``
-     - 515 or 516
+     - 515 to 517
      - ``scan_in[1]`` to ``scan_in[10]``, ``scan_out[1]`` to
        ``scan_out[10]``
+
+The metal-only ECO of R17 stitches one spare scan flop, renamed
+``u_loop_filter.rate_clipped$_DFFE_PP0P_``, into chain 6 between
+``u_status_unit.delta[4]$_DFFE_PP_`` and
+``u_status_unit.delta[7]$_DFFE_PP_``. Chain 6 therefore holds 517 flops
+against 516 in the base layout R16, and the other chains are unchanged.
+The 91 spare scan flops that remain unused are tied low and belong to no
+chain.
+
+The hand-off carries every chain flop by flop in
+``scan/tavira_tr_chains.txt``, traced from the netlist view. Take the
+chain order from this file, because the flow's own stitch report predates
+the ECO. A line ``chain N CLOCK LENGTH scan_in[N] scan_out[N]`` opens each
+chain, and its flops follow one a line in shift order, from the flop fed by
+``scan_in[N]`` to the flop that drives ``scan_out[N]``. Instance names are
+those of the netlist view without the Verilog escape character, and lines
+that begin with ``#`` are comments. A flop that holds the complement of the
+bit shifted in would be marked ``inverted``, and a chain whose output is
+inverted would be marked ``inverting`` on its first line. No chain of R17
+inverts.
 
 ``scan_mode`` bypasses both reset synchronizers, so the reset ports clear
 the registers directly, and it deselects every SRAM, so the tables are not
@@ -435,6 +462,34 @@ port accepts a transfer while the logic behind it is in reset.
      - ``fft_tone_ready``, ``fft_smp_valid`` and ``dm_valid`` low through
        the reset and the sweep, and ``afe_ready`` low until the handshake
        completes
+
+Spare cells
+-----------
+
+The block carries 690 spare cells in 46 clusters of 15 over its logic
+(*Tavira-TR implementation*, section Spare cells), so that you can ask for
+a later change of function in metal alone. Each cluster holds two
+``inv_2``, two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``,
+``o21ai_2``, ``xor2_2``, ``mux2_2``, ``buf_4`` and ``dlygate4sd3_1``, two
+scan flops ``sdfrtp_1`` and a tie cell. Every input is tied low by the
+cluster's tie cell, the outputs are open, and the flops' clocks are tied,
+so the pool draws leakage only. The table of every spare, with its master,
+place and cluster, is the run record *Spare cells*
+(``runs/spare_cells.rst``), written from the base layout's DEF by
+``scripts/spare_table.py``.
+
+Release 1.3 used five of them in cluster ``c28``, near the loop filter and
+the status unit: one ``a21oi_2``, two ``nand2_2``, one ``mux2_2`` and one
+``sdfrtp_1``, which became the register of the rate clipped flag. 685 are
+left: 92 ``inv_2``, 90 ``nand2_2``, 92 ``nor2_2``, 45 ``a21oi_2``, 46
+``o21ai_2``, 46 ``xor2_2``, 45 ``mux2_2``, 46 ``buf_4``, 46
+``dlygate4sd3_1``, 91 ``sdfrtp_1`` and the 46 tie cells, of which cluster
+``c28`` still holds ten.
+
+A metal-only change keeps every layer below ``mcon`` as it is. The project's
+ECO check compares those layers of the GDS and the placed components of
+the DEF with the base layout, and the base layout's DEF is held to its
+recorded hash (``runs/base_layout.sha256``).
 
 What the figures rest on
 ------------------------
