@@ -4,7 +4,7 @@ tavira_tr,bench_symbol_cycles,2056
 tavira_tr,cell_area_um2,502558
 tavira_tr,core_area_um2,5.84625e+06
 tavira_tr,die_area_um2,5.90076e+06
-tavira_tr,excepted_endpoints,1276
+tavira_tr,excepted_endpoints,1278
 tavira_tr,exceptions,22
 tavira_tr,hold_slack_ns,0.114765
 tavira_tr,max_delays_ns,12.5
