@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--worst-percent", type=float, help="limit on every endpoint's difference")
     parser.add_argument("--median-percent", type=float, help="limit on the median difference")
     parser.add_argument("--listed", type=int, default=10, help="worst endpoints listed")
+    parser.add_argument("--exclude", nargs="*", default=[],
+                        help="endpoints whose logic a metal-only ECO changed after global route")
     parser.add_argument("--scale-table", nargs=3, metavar=("SOURCE", "TARGET", "FACTOR"),
                         help="only write a copy of an RC table with its capacitance scaled")
     arguments = parser.parse_args()
@@ -65,6 +67,15 @@ def main():
     # worst endpoints of the extracted layout, found again after global route
     estimate_worst, estimate = read_slacks(arguments.estimate)
     extracted_worst, extracted = read_slacks(arguments.extracted)
+
+    # An ECO's endpoints have no estimate of their new logic, so they are left
+    # out by name; each must be an endpoint of the extracted layout.
+    for name in arguments.exclude:
+        if name not in extracted:
+            fail(f"excluded endpoint {name} is not timed in the extracted layout")
+        print(f"RC correlation: {name} left out, its logic changed after global route "
+              f"(extracted {extracted[name]:.3f} ns)")
+        del extracted[name]
     endpoints = sorted(extracted, key=extracted.get)[:arguments.endpoints]
     if len(endpoints) < arguments.endpoints:
         fail(f"only {len(endpoints)} extracted endpoints, {arguments.endpoints} needed")

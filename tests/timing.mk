@@ -37,9 +37,15 @@ $(TIMING_CHECK_DIR)/extracted.tsv: $(FINAL_DATABASE) tests/endpoint_slack.tcl $(
 	$(call STAGE_SLACK,extracted,$<,$(RC_FILE),$@)
 
 # Slack after global route against extracted slack on the worst endpoints
+# On the ECO layout the endpoints of the ECO's registers are left out, since
+# the global route of the base knew only the logic before the change.
+RC_CORRELATION_EXCLUDE_eco = $$(python3 -c 'import json, sys; s = json.load(open(sys.argv[1])); \
+	pins = [s["cells"]["flop_0"]["eco"] + "/D", s["cells"]["flop_0"]["eco"] + "/SCD"] + [m[0] + "/" + m[1] for m in s["moved_pins"]]; \
+	print(" ".join(pins))' $(ECO_SUMMARY))
 rc-correlation: $(TIMING_CHECK_DIR)/global_route.tsv $(TIMING_CHECK_DIR)/extracted.tsv tests/rc_correlation.py
 	python3 tests/rc_correlation.py --estimate $(TIMING_CHECK_DIR)/global_route.tsv \
-	  --extracted $(TIMING_CHECK_DIR)/extracted.tsv $(RC_CORRELATION_LIMITS)
+	  --extracted $(TIMING_CHECK_DIR)/extracted.tsv $(RC_CORRELATION_LIMITS) \
+	  $(if $(RC_CORRELATION_EXCLUDE_$(LAYOUT)),--exclude $(RC_CORRELATION_EXCLUDE_$(LAYOUT)))
 
 # Sign-off's routed and extracted worst slack against each stage's less its margin
 stage-margins: $(STAGE_REPORTS) $(TIMING_CHECK_DIR)/extracted.tsv $(SIGNOFF_REPORT) tests/stage_margins.py platform/margins.tcl
@@ -56,9 +62,14 @@ rc-correlation-fault: $(RESULTS)/5_1_grt.odb $(TIMING_CHECK_DIR)/extracted.tsv t
 	python3 tests/rc_correlation.py --scale-table $(RC_FILE) $(FAULT_DIR)/rc_scaled.tcl 1.5
 	$(call STAGE_SLACK,global_route,$<,$(FAULT_DIR)/rc_scaled.tcl,$(FAULT_DIR)/global_route.tsv)
 	@if python3 tests/rc_correlation.py --estimate $(FAULT_DIR)/global_route.tsv \
-	    --extracted $(TIMING_CHECK_DIR)/extracted.tsv $(RC_CORRELATION_LIMITS); then \
+	    --extracted $(TIMING_CHECK_DIR)/extracted.tsv $(RC_CORRELATION_LIMITS) \
+	    $(if $(RC_CORRELATION_EXCLUDE_$(LAYOUT)),--exclude $(RC_CORRELATION_EXCLUDE_$(LAYOUT))) \
+	    > $(FAULT_DIR)/scaled.log; then \
 	  echo "RC correlation fault: FAIL, the check passed a table with 1.5 times the capacitance"; exit 1; \
 	fi
+	@cat $(FAULT_DIR)/scaled.log
+	@grep -q "over 0.500 ns\|median difference .* limit" $(FAULT_DIR)/scaled.log || \
+	  { echo "RC correlation fault: FAIL, the check failed the scaled table for another reason"; exit 1; }
 	@if python3 tests/rc_correlation.py --estimate $(FAULT_DIR)/absent.tsv \
 	    --extracted $(TIMING_CHECK_DIR)/extracted.tsv $(RC_CORRELATION_LIMITS); then \
 	  echo "RC correlation fault: FAIL, the check passed without its global-route report"; exit 1; \
