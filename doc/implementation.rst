@@ -922,7 +922,14 @@ while every pin but its output is on its tie net.
 In R16 half of the logic cells lie within 85 um of a cluster's centre,
 90% within 139 um and 99% within 181 um (Manhattan distance). The farthest
 are the SRAM read-data capture flops and repair buffers beside the macros,
-up to 880 um away. A cluster spans at most 44 um.
+up to 880 um away. A cluster spans at most 44 um. A size-2 gate of the
+pool rises through about 5.8 kohm at ``ss_100C_1v60`` (``nand2_2``, from
+5 to 18 fF of load), so each 100 um of met2 (13.6 fF in the RC table) that
+it drives costs about 0.08 ns. A spare at the 99th percentile's 181 um
+therefore adds about 0.15 ns for each wire out to the logic and back, and
+the ECO of R17, whose farthest register (``u_status_unit.out_data[8]``)
+lies 126 um from its cluster, kept 0.90 ns of setup slack on its worst
+path.
 
 ``scripts/spare_table.py`` writes the table of every spare instance with
 its master, location and cluster from the final DEF, and marks the cells
@@ -1021,7 +1028,12 @@ Sign-off set-up
 ---------------
 
 ``signoff/tavira_tr.toml`` names the synthesized netlist, the final DEF and
-the GDS. The block is one flat level, so sign-off's timing of that layout is
+the GDS in the folder that its variable ``layout`` gives. ``make signoff``
+passes ``build/eco``, the ECO layout with the synthesis of the current RTL,
+and ``make signoff LAYOUT=base`` passes ``build/flow``, the base layout with
+the synthesis of release 1.2's RTL. Sign-off compares a layout with the RTL
+of the checkout, so the base passes it only at a commit whose RTL is
+release 1.2's, as in run W14. The block is one flat level, so sign-off's timing of that layout is
 the block's flat timing, and no separate flat timing run is needed.
 
 .. list-table:: Listed cases

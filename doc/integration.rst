@@ -9,21 +9,23 @@ This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-Release 1.2 (commit 19864b8) replaces release 1.1 (commit 5c7f763,
-layout R13). It rebuilds the slope estimator with its function unchanged
-at the ports (*Tavira-TR specification*, section Slope estimator), and the
-last tone to the new delay takes 35 cycles of the 36 allowed, against 33.
-The ports, clocks, modes, memories, outline, floorplan and power grid are
-those of release 1.1, but the pins lie at new positions along the same
-edges, and the power, the insertion delay and the input hold at the ports
-have moved.
+Release 1.3 (commit 8ccb655, layout R17) replaces release 1.2 (commit
+19864b8, layout R15). Word 3 of the symbol status packet gains bit 8,
+"rate clipped": it is 1 when that packet's solve applied a correction and
+the integrator's sum lay outside the rate's 24-bit range (*Tavira-TR
+interface*, section Status words). Bits 27:9 stay zero, so a reader that
+masks bit 8 sees release 1.2's words. R17 is a metal-only change of the new
+base layout R16, which carries a pool of spare cells for later changes
+(section Spare cells below). The ports, pins, clocks, modes, memories,
+outline, floorplan and power grid are those of release 1.2, and one scan
+chain holds one more flop. The insertion delay, the input hold and the
+power have moved a little, because R16 was placed and routed again.
 
-The figures below are those of layout R15, the layout of release 1.2.
-Sign-off figures come from run W11, the whole sign-off of R15 with
-``--record``, and figures read from the views come from the views of R15,
-built with ``make handoff`` from the extraction of run W11. The release run
-of release 1.2 (run W13, from a clean checkout) gave the same figures and
-is recorded in the run record *Release 1.2*.
+The figures below are those of layout R17. Sign-off figures come from the
+release run W17, the whole sign-off of R17 with the release bars from a
+clean checkout, and figures read from the views come from the views of
+R17, built with ``make handoff`` in the same checkout from W17's
+extraction. The run record *Release 1.3* gives the runs.
 
 Views
 -----
@@ -125,7 +127,7 @@ to (3,072.80, 1,920.32) in the block's coordinates. It holds the monitor's
 edges. The block has no cell, wire, strap or pin in the corner on any
 layer, and neither the LEF nor the GDS has a shape there.
 
-.. list-table:: The corner in the views of R15
+.. list-table:: The corner in the views of R17
    :header-rows: 1
 
    * - View
@@ -176,9 +178,9 @@ Ports
 Signal pins are 0.14 um wide on met2 at the north and south edges and
 0.30 um wide on met3 at the west and east edges, and each carries its
 antenna areas in the LEF. Positions are pin centres along the edge, from
-the LEF of R15. The pin placer places the pins again on every layout, inside
-a region of its edge for each group, so take them from the LEF of any later
-layout.
+the LEF of R17, where they lie as in R15. The pin placer places the pins
+again on every layout, inside a region of its edge for each group, so take
+them from the LEF of any later layout.
 
 .. list-table::
    :header-rows: 1
@@ -265,43 +267,43 @@ block in your own tree's balance.
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``core_clk``
-     - mean arrival at the registers (W11)
-     - 3.74
-     - 2.08
-     - 1.39
+     - mean arrival at the registers (W17)
+     - 3.65
+     - 2.04
+     - 1.36
    * - ``core_clk``
      - shortest to longest path in the Liberty view
-     - 3.38 to 4.91
-     - 1.89 to 2.77
-     - 1.27 to 1.87
+     - 3.14 to 4.68
+     - 1.75 to 2.65
+     - 1.17 to 1.79
    * - ``afe_clk``
-     - mean arrival at the registers (W11)
-     - 2.01
-     - 1.12
-     - 0.76
+     - mean arrival at the registers (W17)
+     - 2.05
+     - 1.14
+     - 0.77
    * - ``afe_clk``
      - shortest to longest path in the Liberty view
-     - 1.82 to 1.96
-     - 1.02 to 1.10
-     - 0.69 to 0.74
+     - 1.80 to 1.89
+     - 1.02 to 1.08
+     - 0.69 to 0.73
 
 The longest ``core_clk`` path ends at the SRAMs' read clocks, which are
 delayed on purpose behind their read-data capture flops. The port
-registers lie within 133 ps of the mean arrival for ``core_clk`` and 15 ps
-for ``afe_clk`` at ``ss_100C_1v60`` (W11). The ``core_clk`` figure is set
-by ``u_resampler.out_data[3]``, whose clock arrives at 3.61 ns against the
-mean of 3.74 ns. The clock-pin slew is at most 110 ps at ``tt_025C_1v80``
-(W11).
+registers lie within 152 ps of the mean arrival for ``core_clk`` and 10 ps
+for ``afe_clk`` at ``ss_100C_1v60`` (W17). The ``core_clk`` figure is set
+by ``u_tone_pipeline.u_err_sram_0.read_data[28]``, whose clock arrives at
+3.50 ns against the mean of 3.65 ns. The clock-pin slew is at most 112 ps
+at ``tt_025C_1v80`` (W17).
 
 Because every output leaves a register, its delay includes the insertion
-delay. ``dm_valid`` appears 5.36 ns after the rising edge of ``core_clk``
-at ``ss_100C_1v60`` with 20 fF, 2.88 ns at ``tt_025C_1v80`` and 1.90 ns at
+delay. ``dm_valid`` appears 5.26 ns after the rising edge of ``core_clk``
+at ``ss_100C_1v60`` with 20 fF, 2.86 ns at ``tt_025C_1v80`` and 1.89 ns at
 ``ff_n40C_1v95``. For the same reason an input must be held after the
 edge. The hold constraints of the ``ff_n40C_1v95`` view on ``core_clk``
-inputs reach 0.92 to 1.22 ns over the view's input slews
-(``fft_tone_data[14]``), and 0.22 to 0.50 ns on ``afe_clk`` inputs
-(``afe_data[2]``), unless your tree gives the block's clock pin that much
-of the latency. In release 1.1 they reached 1.15 ns and 0.41 ns.
+inputs reach 0.86 to 1.15 ns over the view's input slews
+(``fft_tone_data[15]``), and 0.19 to 0.46 ns on ``afe_clk`` inputs
+(``afe_data[12]``), unless your tree gives the block's clock pin that much
+of the latency. In release 1.2 they reached 1.22 ns and 0.50 ns.
 
 Time the top with each corner's Liberty view in a session of its own, with
 setup at ``ss_100C_1v60`` and hold at ``ff_n40C_1v95``. With several corners
@@ -341,18 +343,18 @@ The static drop budget of 3% per rail is shared with the chip, because the
 drops add. The block may drop 1.5% from its met5 pins to its cells, and your
 grid may drop 1.5% from the chip's supply to those pins.
 
-.. list-table:: Power and static drop, run W11
+.. list-table:: Power and static drop, run W17
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload run at ``tt_025C_1v80``
-     - 108.1 mW, of which 74.7 mW in the macros and 9.4 mW in the clock
+     - 107.8 mW, of which 74.7 mW in the macros and 8.9 mW in the clock
        network
    * - Leakage
      - 0.13 mW
    * - Static drop from the met5 pins, ``VDD``
-     - 0.88% (15.8 mV) at ``u_tone_pipeline.u_err_sram_1``
+     - 0.87% (15.7 mV) at ``u_tone_pipeline.u_err_sram_1``
    * - Static drop from the met5 pins, ``VSS``
      - 0.98% (17.6 mV) at ``u_tone_pipeline.u_err_sram_1``
    * - Limit for the block

@@ -397,11 +397,102 @@ the keep-out.
      - 0
      - 45.9%
      - ``release_1_2.rst``
+   * - R16
+     - 75fdcc3
+     - base layout: release 1.2's RTL and flow with 690 spare cells in 46
+       clusters, to GDS
+     - 0 (+0.629)
+     - 0
+     - +0.115
+     - 
+     - 0
+     - 45.8%
+     - ``release_1_3.rst``
+   * - W14
+     - 59dfbd5
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R16 in a clean clone,
+       SIGNOFF PASS, 11 of 11 project steps; two earlier starts stopped
+     - 0 (+0.629)
+     - 0
+     - +0.115
+     - 
+     - 0
+     - 45.8%
+     - ``release_1_3.rst``
+   * - C1
+     - 21d6dfc
+     - the six rate clipped scenarios alone on release 1.2's RTL (6 of 6
+       fail) and on the new RTL (6 of 6 pass)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
+   * - M5, M6
+     - 21d6dfc
+     - mutants on the release 1.3 RTL, sign-off's draw and ``--seed 2``,
+       and coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
+   * - R17
+     - 45c938d
+     - metal-only ECO of R16 from five spare cells, the ECO check and its
+       bad copies, sign-off's checks but DRC on the working build
+     - 0 (+0.629)
+     - 0
+     - +0.115
+     - 
+     - 0 (router)
+     - 45.8%
+     - ``release_1_3.rst``
+   * - W15
+     - 4655697
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, R16
+       and R17 built, SIGNOFF FAIL on the record of the exceptions'
+       coverage alone, and the project's RC correlation failed on the
+       ECO's endpoint; 12 of 14 project steps passed
+     - 0 (+0.629)
+     - 0
+     - +0.115
+     - 
+     - 0
+     - 45.8%
+     - ``release_1_3.rst``
+   * - W16
+     - 44a2f74
+     - the same, stopped in its first steps once W15's second failure was
+       found
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``release_1_3.rst``
+   * - W17
+     - 8ccb655
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.3, R16 and R17 built, SIGNOFF PASS with the release bars
+       on R17
+     - 0 (+0.629)
+     - 0
+     - +0.115
+     - 
+     - 0
+     - 45.8%
+     - ``release_1_3.rst``
    * - CI
-     - a81b5ae, f342773, 19864b8, 7b5156d
+     - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655
      - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
        8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
-       10 passed; 10 passed
+       10 passed; 10 passed; 12 passed; 12 passed
      - 
      - 
      - 
