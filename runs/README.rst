@@ -489,10 +489,10 @@ the keep-out.
      - 45.8%
      - ``release_1_3.rst``
    * - CI
-     - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655
+     - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f
      - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
        8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
-       10 passed; 10 passed; 12 passed; 12 passed
+       10 passed; 10 passed; 12 passed; 12 passed; 12 passed
      - 
      - 
      - 
