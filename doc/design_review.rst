@@ -274,3 +274,46 @@ one change of function in metal alone, layout R17 (section Metal-only ECO).
        no port-level test can cover it.
      - Not covered at the ports; the equivalence checks compare the
        register's reset pin.
+
+Changes after release 1.3
+-------------------------
+
+Release 1.3 is commit 8ccb655, layout R17. Release 1.4 keeps its function
+and builds a new base, R18, from its RTL with a shallower clock tree and
+with the macro ports' clocks gated (*Tavira-TR implementation*, section
+Clock tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - Every macro clock pin takes every edge of ``core_clk``, though a
+       tone cycle selects at most five of the sixteen ports, and the SRAM
+       Liberty charges each edge the same energy whatever ``csb``. That is
+       most of the macros' 32.66 mW of Liberty power on the workload (W17).
+     - medium
+     - Each port's clock passes through a scan-capable clock gate enabled
+       by the port's select. The saving is the SRAM model's: the macro's
+       own circuit may gate its clock inside when deselected, so the
+       silicon saving can be smaller.
+     - The wrapper bench (``make macro-gate-bench``), which counts the
+       edges at each macro clock pin against the selected cycles and reads
+       back every write, with eight bad copies of the wrappers that must
+       fail it; the twelve block cases; sign-off's equivalence and rtl
+       checks on R18.
+   * - D2
+     - An idle read port's data pins now hold the last word read, where
+       the kit's model gave X after every edge of ``clk1``, so the capture
+       flops take that word again in the cycles after no read.
+     - low
+     - Kept. The X only ever meant "not valid", and the capture flops
+       still take the data of every read at the next edge.
+     - The twelve block cases, which compare every output word; the
+       wrapper bench compares read data only after a read.
+

@@ -324,6 +324,7 @@ module tone_pipeline (
 
   sram_512x32 u_coef_sram_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .write_enable  (coef_write[0]),
     .write_address (write_address),
@@ -336,6 +337,7 @@ module tone_pipeline (
 
   sram_512x32 u_coef_sram_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .write_enable  (coef_write[1]),
     .write_address (write_address),
@@ -348,6 +350,7 @@ module tone_pipeline (
 
   sram_512x32 u_coef_sram_2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .write_enable  (coef_write[2]),
     .write_address (write_address),
@@ -360,6 +363,7 @@ module tone_pipeline (
 
   sram_512x32 u_coef_sram_3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .write_enable  (coef_write[3]),
     .write_address (write_address),
@@ -372,6 +376,7 @@ module tone_pipeline (
 
   sram_1024x8 u_bits_sram_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .write_enable  (bits_write[0]),
     .write_address (bits_write_address),
@@ -383,6 +388,7 @@ module tone_pipeline (
 
   sram_1024x8 u_bits_sram_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .write_enable  (bits_write[1]),
     .write_address (bits_write_address),
@@ -394,6 +400,7 @@ module tone_pipeline (
 
   sram_512x32 u_err_sram_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .write_enable  (error_write[0]),
     .write_address (write_address),
@@ -406,6 +413,7 @@ module tone_pipeline (
 
   sram_512x32 u_err_sram_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .write_enable  (error_write[1]),
     .write_address (write_address),
