@@ -316,4 +316,17 @@ Clock tree).
        still take the data of every read at the next edge.
      - The twelve block cases, which compare every output word; the
        wrapper bench compares read data only after a read.
+   * - D3
+     - The loop filter's and the status unit's held registers (181 flops)
+       load only around a solve, about twice in a symbol of 2,056 cycles,
+       but stood behind no clock gate, so they and their leaves of the
+       tree took the clock in every cycle.
+     - low
+     - ``u_loop_filter.u_solve_gate`` (enabled by ``solve_valid`` or
+       ``nco_load``) and ``u_status_unit.u_packet_gate`` (enabled by
+       ``solve_valid``, ``nco_load`` or ``sending``) clock them, and each
+       register keeps its own load condition.
+     - The twelve block cases, whose status packets carry every one of
+       these registers; the loop and reset_core cases with the rate
+       clipped scenarios; sign-off's mutants, rtl and equivalence checks.
 

@@ -3,6 +3,7 @@
 module loop_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // configuration
   input  logic [4:0]  gain_kp,
@@ -38,6 +39,7 @@ module loop_filter (
   logic signed [32:0] rate_sum;
   logic [23:0]        rate_next;
   logic               rate_over;
+  logic               solve_clk;
 
   // scale the drift by the gains
   assign correct      = loop_enable && !weight_low && !denom_low;
@@ -65,16 +67,31 @@ module loop_filter (
     end
   end
 
-  // load the NCO and the rotation in the cycle after the solve
+  // The solve registers load once a symbol, so their clock runs only in
+  // the solve's cycle and the NCO load's.
+  clock_gate u_solve_gate (
+    .clk         (clk),
+    .enable      (solve_valid || nco_load),
+    .test_enable (scan_en),
+    .gated_clk   (solve_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      nco_load     <= 1'b0;
+      nco_load <= 1'b0;
+    end else begin
+      nco_load <= solve_valid;
+    end
+  end
+
+  // load the NCO and the rotation in the cycle after the solve
+  always_ff @(posedge solve_clk or negedge rst_n) begin
+    if (!rst_n) begin
       nco_rate     <= 24'd0;
       theta        <= 32'd0;
       applied      <= 1'b0;
       rate_clipped <= 1'b0;
     end else begin
-      nco_load <= solve_valid;
       if (solve_valid) begin
         applied      <= correct;
         rate_clipped <= correct && rate_over;
@@ -87,14 +104,14 @@ module loop_filter (
   end
 
   // The NCO reads the jump only with nco_load.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clk) begin
     if (solve_valid) begin
       nco_jump <= correct ? proportional : 32'd0;
     end
   end
 
   // count the symbols after each load
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= 12'd0;
     end else if (nco_load) begin

@@ -3,6 +3,7 @@
 module status_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // solve result
   input  logic        solve_valid,
@@ -34,9 +35,19 @@ module status_unit (
   logic [1:0]  word;
   logic [31:0] next_data;
   logic [1:0]  word_index;
+  logic        packet_clk;
+
+  // The held words change only around a solve and its packet, so their
+  // clock runs only then.
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (solve_valid || nco_load || sending),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
 
   // hold the solve result
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (solve_valid) begin
       delta        <= solve_delta;
       weight_short <= weight_low;
@@ -45,7 +56,7 @@ module status_unit (
   end
 
   // hold the lost count for the last word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (nco_load) begin
       lost <= lost_count;
     end
@@ -88,7 +99,7 @@ module status_unit (
   assign out_index = {9'd0, word_index};
 
   // data of the word in flight
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (nco_load || sending) begin
       out_data   <= next_data;
       word_index <= word;

@@ -216,6 +216,7 @@ module tavira_tr #(
   loop_filter u_loop_filter (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .gain_kp         (gain_kp),
     .gain_ki         (gain_ki),
     .loop_enable     (loop_enable),
@@ -238,6 +239,7 @@ module tavira_tr #(
   status_unit u_status_unit (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .solve_valid  (solve_valid),
     .solve_delta  (solve_delta),
     .weight_low   (solve_weight_low),
