@@ -75,4 +75,11 @@ CHECK_LAYOUT_LOGS = tools/check_logs.sh $(UNMATCHED_CONSTRAINT_MESSAGES) --
 # Equivalence of the placed netlist and the RTL, guided by the stages of
 # synthesis
 RUN_EQUIVALENCE = env EQUIVALENCE_PARAMETERS="$(RTL_PARAMETERS)" tools/equivalence.sh $(BUILD_FLOW)/equivalence $(PLACED_NETLIST) $(SYNTH_DIR)/stages \
-	-- $(SLOW_CELL_LIB) $(SRAM_LIBS) -- $(BASE_RTL_FILES)
+	-- $(SLOW_CELL_LIB) $(SRAM_LIBS) -- $(RTL_FILES)
+
+# Clock tree report of a database: database, parasitics (placement or
+# global_routing), report, activity file of the clock gates (may be empty)
+RUN_TREE_REPORT = env TREE_DATABASE=$(1) TREE_PARASITICS=$(2) TREE_REPORT=$(3) TREE_ACTIVITY=$(4) \
+	TREE_SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" TREE_FAST_LIBS="$(FAST_CELL_LIB) $(SRAM_LIBS)" \
+	TREE_TYPICAL_LIBS="$(TYPICAL_CELL_LIB) $(SRAM_LIBS)" TREE_SDC=$(SDC) TREE_RC=$(RC_FILE) \
+	$(LAYOUT_EXE) -no_init -threads $(TOOL_THREADS) -exit flow/clock_tree_report.tcl
