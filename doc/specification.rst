@@ -1001,8 +1001,10 @@ same word in one cycle. In shift mode every macro is deselected, through
 its wrappers, so that scan patterns can't write a table.
 
 Each port's clock is gated by its own select, so a macro port takes a clock
-edge only in the cycles that select it. In shift mode ``scan_en`` opens the
-gates and the deselected macros see the free clock.
+edge only in the cycles that select it. A read port is selected only in a
+cycle that issues a tone, and a write port only in a cycle that writes. In
+shift mode ``scan_en`` opens the gates and the deselected macros see the
+free clock.
 
 Static timing can't see the end of the read data, because the Liberty arc
 of ``dout1`` starts at the falling edge. The data really ends shortly after

@@ -97,6 +97,7 @@ def simulate(arguments, scratch, sources, bench, timescale, plusargs):
     lines += [f"-v {path}" for path in arguments.models]
     lines += [str(path) for path in sources]
     lines += [str((TOP / name).resolve()) for name in bench["files"]]
+    lines += [str(path.resolve()) for path in arguments.extra]
     lines += plusargs
     file_list = scratch / "files.f"
     file_list.write_text("\n".join(lines) + "\n")
@@ -123,6 +124,9 @@ def simulate(arguments, scratch, sources, bench, timescale, plusargs):
     passed = re.search(r"^BENCH PASS$", output, re.MULTILINE)
     failed = re.search(r"^BENCH FAIL.*$", output, re.MULTILINE)
     first_error = re.search(r"^ERROR .*$", output, re.MULTILINE)
+    checker = re.search(r"^CHECK FAIL.*$", output, re.MULTILINE)
+    if checker and status != 0:
+        return "fail", checker.group(0), seconds
     if passed and not failed and status == 0:
         return "pass", None, seconds
     if failed and not passed and status != 0:
@@ -166,6 +170,8 @@ def main():
     parser.add_argument("--vectors", type=pathlib.Path,
                         help=f"folder of the vector sets (tests/cases/{SCENARIO_FOLDER}, or tests/cases with --cases)")
     parser.add_argument("--time-limit", type=float, default=600.0, help="seconds for one run")
+    parser.add_argument("--extra", type=pathlib.Path, nargs="*", default=[],
+                        help="more files for the simulator, such as checkers bound into the design")
     parser.add_argument("names", nargs="*", help="scenarios (or cases with --cases) to run, all by default")
     arguments = parser.parse_args()
 

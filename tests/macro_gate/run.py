@@ -29,6 +29,8 @@ BOTH = tuple(WRAPPERS)
 FAULTS = (
     ("write gate enable tied high", BOTH,
      "clock_gate u_write_gate (", ".enable      (!write_select_n),", ".enable      (1'b1),"),
+    ("read gate enable tied high (sign-off's mutant 16 of the default draw)", BOTH,
+     "clock_gate u_read_gate (", ".enable      (!read_select_n),", ".enable      (1'b1),"),
     ("read gate enabled by write_enable", BOTH,
      "clock_gate u_read_gate (", ".enable      (!read_select_n),", ".enable      (write_enable),"),
     ("write gate test enable tied low", BOTH,
@@ -41,6 +43,8 @@ FAULTS = (
      None, ".csb0   (write_select_n),", ".csb0   (!write_enable),"),
     ("read data captured at the falling edge", BOTH,
      None, "always_ff @(posedge clk) begin", "always_ff @(negedge clk) begin"),
+    ("read port selected in every cycle (sign-off's mutants 12 of the default draw and 103 of seed 2)", BOTH,
+     None, "assign read_select_n  = !read_enable || scan_mode;", "assign read_select_n  = !1'b1 || scan_mode;"),
     ("write mask tied to all bytes", ("sram_512x32",),
      None, ".wmask0 (write_mask),", ".wmask0 (4'b1111),"),
 )
