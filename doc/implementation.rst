@@ -481,6 +481,196 @@ read back.
      - 1.55 to 1.62
      - -0.232
 
+Shallower tree and macro clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 aims at a mean ``core_clk`` arrival at the registers of at most
+2.8 ns at ``ss_100C_1v60`` (3.65 ns on layout R17, run W17), at a clock tree
+power of at most 7.5 mW (8.915 mW) and at a workload power of at most
+92 mW (107.79 mW), with no setup or hold margin given away. This part is
+the plan. The trials and the chosen layout follow under *Trials of
+release 1.4*.
+
+The tree of R17 is that of R16, whose tree was built on release 1.2's
+netlist. The figures below are the flow's own, on R17's final database with
+placement estimates at ``ss_100C_1v60`` (mean 3.72 ns against sign-off's
+3.65 ns). Every register sits 9 to 11 cells below the pin, and 112 of the
+670 buffers drive a single cell.
+
+.. list-table:: Levels of R17's tree, ``ss_100C_1v60`` (arrival at each output)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Arrival (ns)
+     - Cause
+   * - 1, root
+     - one ``clkbuf_16`` 218 um above the pin
+     - 0.68
+     - the port's driver and the wire to the root
+   * - 2
+     - two ``clkbuf_16`` at the die's centre (1,160, 1,044 um)
+     - 1.05
+     - the root drives 1,250 um of wire to the centre of the gates
+   * - 3 and 4
+     - binary splits, all within 40 um of level 2
+     - 1.29, 1.55
+     - the builder joins far cells in twos near the root, so that paths
+       share more of the tree
+   * - 5 and 6
+     - distribution to the regions, and the pipeline gate
+     - 1.80 to 2.46
+     - the gates stand near the centre, pulled there by registers all over
+       the die
+   * - below the pipeline gate
+     - four ``clkbuf_16`` levels
+     - 2.15 at the gate's output, 3.72 at the registers
+     - 1,525 registers over 1,083 by 846 um
+   * - other branches
+     - one to three buffers of fanout 1
+     - 3.68 to 3.77 at the registers
+     - padding to arrive with the pipeline gate's registers
+   * - ``clk1``
+     - five ``clkbuf_16`` below the capture flops' leaf
+     - 4.89
+     - the chain that delays the read clock behind the capture flops
+
+The pipeline gate's branch sets the tree. Its own subtree takes 1.57 ns,
+and every other branch is padded to its 3.7 ns. The gates of the slope
+estimator and its CORDIC (60 to 143 registers each, spread over 755 to
+1,126 um) need three levels below their gates for the same reason.
+
+New structure
+^^^^^^^^^^^^^
+
+Every clock gate whose registers span more than 500 um, or number more
+than 250, is copied once for each group of its registers, found by k-means
+on their places after placement. Every gate, copy or not, is then placed at
+the centre of its own registers, and the builder starts each subtree there.
+A copy keeps the gate's enable and test enable nets, so each register keeps
+its enable function, and the equivalence check takes gates as enables. No
+RTL change is needed. ``flow/clock_gates.tcl`` does this before the tree is
+built.
+
+The budget below is the aim at ``ss_100C_1v60``, from the pin to a register
+behind a gate, on the flow's estimate.
+
+.. list-table:: Arrival budget, ``ss_100C_1v60``
+   :header-rows: 1
+
+   * - Level
+     - Budget (ns)
+     - Arrival (ns)
+   * - pin to the root's output, root at the pin
+     - 0.50
+     - 0.50
+   * - root to the centre
+     - 0.55
+     - 1.05
+   * - two distribution levels to the regions
+     - 0.80
+     - 1.85
+   * - clock gate near its registers
+     - 0.35
+     - 2.20
+   * - one level below the gate and the leaf
+     - 0.60
+     - 2.80
+   * - macro ``clk0``, behind its port gate
+     - gate and wire
+     - about 2.5 to 2.8
+   * - macro ``clk1``, behind its port gate and five buffers
+     - 1.3 after its capture flops
+     - about 4.1
+
+Registers behind no gate get the same budget, with the gate's place taken
+by a buffer or padding.
+
+Ideas weighed
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idea
+     - Taken
+     - Why
+   * - Split wide gates by region
+     - yes, in layout
+     - the pipeline gate sets the whole tree. The copies are made after
+       placement, where the regions are known, so no RTL change is needed
+   * - Gates at their registers' centre
+     - yes
+     - a gate's subtree then starts among its registers, and the tree
+       above reaches it with the rest of the region
+   * - A structured top of the block's own (H-tree or spine to regional
+       taps, the builder below)
+     - no
+     - runs K1 and K2 showed that heavier and longer stages of the kit's
+       clock buffers come out no faster than the builder's, and with
+       ``-clk_nets`` the builder no longer balances gated branches
+       against the rest
+   * - Leaf size and slew
+     - no change
+     - leaves are bound by the slew at the register pins, and sign-off
+       allows 150 ps at the typical corner, which R17 uses up to 112 ps.
+       Larger leaves would pass that limit
+   * - Register grouping in placement
+     - no
+     - fences move cells up to 135 um on sky130 and cost setup margin, and
+       the gates' copies reach the same end without moving a register
+   * - Gate each macro port's clock with its own select
+     - yes, in RTL
+     - the SRAM Liberty charges the same clock energy on every edge of
+       ``clk0`` and ``clk1`` whatever ``csb``, and a tone cycle selects at
+       most five of the sixteen ports
+   * - Gate the flops that stand behind no gate
+     - no
+     - see *Registers behind no gate*
+
+Macro port clock gates
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each SRAM wrapper holds two ``clock_gate`` cells (``sdlclkp``, scan
+capable). ``u_write_gate`` passes ``clk`` to ``clk0`` in the cycles whose
+write is selected, and ``u_read_gate`` passes it to ``clk1`` in the cycles
+whose read is selected. Each enable is the negated ``csb`` of its port, so
+the gate opens exactly when the macro would act on the edge.
+
+The write gate is a sink of the tree like any other gate, and it drives the
+macro's ``clk0`` alone. Its enable has the same path as ``csb0``, which the
+gate's latch checks against the gate's own clock pin. The read gate takes
+the place of ``clk1`` in the flow: ``flow/cts.tcl`` takes its clock input
+off the net, and ``flow/clock_macros.tcl`` hangs it below the branch of
+the latest capture flop, beside the branch's driver, with the chain of
+five ``clkbuf_16`` from the gate to the pin. The chain is then quiet in
+every cycle without a read. The gate adds about 0.3 ns to ``clk1`` at the
+slow corner, which the capture check welcomes, since the capture flops must
+be clocked no later than ``clk1``. The read data still has about 4.7 ns of
+the cycle after the falling edge.
+
+In shift mode ``scan_en`` opens both gates, so the macros see the free
+clock with both ports deselected by ``scan_mode``, as in release 1.3. In
+capture mode the ports stay deselected and the gates stay closed.
+
+The saving is the SRAM model's. The kit's Liberty charges the clock pins'
+energy on every edge whatever the select, and the macro's own circuit may
+already gate its internal clock when deselected, so the silicon saving can
+be smaller.
+
+Registers behind no gate
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+806 registers of ``core_clk`` stand behind no gate on R17. The largest
+groups are the 208 read-data capture flops of the macros, the loop filter
+(103), the NCO (91), the status unit (81), the output link (63), the slope
+estimator's control (89 with the reciprocal) and the resampler and tone
+pipeline control (84). The capture flops can't be gated with the read, since
+each must be clocked no later than its macro's ``clk1`` and ``clk1`` hangs
+from their branch. The rest are control registers that load in most cycles
+or hold state across the symbol, and a gate would add one cell to their
+clock path for little energy. They stay free.
+
 Repair after the tree
 ---------------------
 
