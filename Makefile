@@ -11,7 +11,7 @@ RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/base
 LOGS = $(BUILD_FLOW)/logs/sky130hd/$(DESIGN)/base
 REPORTS = $(BUILD_FLOW)/reports/sky130hd/$(DESIGN)/base
 
-.PHONY: all help synth eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
+.PHONY: all help synth clock-trial clock-tree-report eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
 all: place
 
 help:
@@ -29,10 +29,11 @@ help:
 	@echo "make picture-eco      close-up picture of the ECO's cells and nets under runs/"
 	@echo "make eco-paths        setup and hold of the ECO's endpoints on the sign-off extraction"
 	@echo "make floorplan-final  the floorplan check on the final DEF too, keep-out obstructions included"
-	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks, the proofs of the surviving mutants, the rate clipped scenarios and the ECO check's bad layouts, as CI runs them"
+	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks, the proofs of the surviving mutants, the rate clipped scenarios, the ECO check's bad layouts, the SRAM wrappers' gate bench and the macro select check with their bad copies, as CI runs them"
 	@echo "make timing           placed setup timing with the worst paths"
 	@echo "make picture          layout picture of the placed design under runs/"
 	@echo "make picture-routed   layout picture of the routed design with its supply straps, pins and keep-out under runs/"
+	@echo "make picture-clock    picture of the core_clk tree by level over the final floorplan under runs/"
 	@echo "make handoff          hand-off views for chip integration in build/handoff/views, with their check"
 	@echo "make mutant-proof     the proofs that the surviving mutants of the status unit and the NCO can't be seen at the ports, with their bad cases"
 	@echo "make mutant-proof-units  the same without the block-level spacing job"
@@ -40,6 +41,9 @@ help:
 	@echo "make clip-cases-release  the same on release 1.2's RTL, where every scenario must fail"
 	@echo "make cases-bench      the block bench's cases as design.json lists them, in the simulator"
 	@echo "make handoff-fault    the hand-off check on six bad views (a lost pin, shapes in the keep-out corner, slow delays in the fast view, two flops swapped in the chain description), each of which must fail"
+	@echo "make select-check     the block bench's cases with a checker that every macro read select comes with an issued tone; select-check-fault on sign-off's mutant 95"
+	@echo "make macro-gate-bench  the SRAM wrappers' clock gates, writes and reads against a model of the memory, on three seeds"
+	@echo "make macro-gate-bench-fault  the same bench on ten bad copies of the wrappers (gate enables, test enables, an ungated clk1, scan writes, capture edge, a read port always selected, write mask), each of which must fail"
 
 # Kit
 KIT = $(PDK_ROOT)/sky130A/libs.ref
@@ -48,6 +52,7 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 MAX_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 MIN_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -63,15 +68,7 @@ RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wild
 RTL_PARAMETERS =
 SDC = constraints/func.sdc
 
-# The base layout keeps the function of release 1.2, so its RTL comes from
-# that release's commit, written out afresh at every call.
-BASE_COMMIT = 19864b8
-BASE_RTL_DIR = $(BUILD)/base_rtl
-BASE_RTL_FILES := $(shell scripts/base_rtl.sh $(BASE_COMMIT) $(BASE_RTL_DIR))
-ifeq ($(BASE_RTL_FILES),)
-$(error the RTL of commit $(BASE_COMMIT) could not be written to $(BASE_RTL_DIR))
-endif
-SYNTHESIS_RTL = $(BASE_RTL_FILES)
+SYNTHESIS_RTL = $(RTL_FILES)
 SYNTHESIS_DIR = $(SYNTH_DIR)
 
 include tools/tools.mk
@@ -104,7 +101,7 @@ $(SRAM_LIB_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells.txt
 $(STAMPS)/synth.sha: STAMP_SETTINGS = $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
-$(STAMPS)/synth.sha: $(BASE_RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	@rm -rf $(SYNTH_DIR)/stages
 	$(RUN_SYNTHESIS) 2>&1 | tee $(BUILD_FLOW)/synth.log
@@ -196,8 +193,8 @@ CAPTURE_FAULT_DATABASE = $(BUILD_FLOW)/capture_fault/4_cts.odb
 SLOW_CAPTURE_LIBS = $(SLOW_CELL_LIB) $(SRAM_LIBS)
 FAST_CAPTURE_LIBS = $(FAST_CELL_LIB) $(SRAM_LIBS)
 
-$(STAMPS)/4_1_cts.sha: $(STAMPS)/3_5_place_dp.sha $(SDC) flow/route.mk flow/padding.tcl flow/cts.tcl \
-	flow/clock_macros.tcl flow/scan_enable_repair.tcl flow/post_cts.tcl
+$(STAMPS)/4_1_cts.sha: $(STAMPS)/3_5_place_dp.sha $(SDC) flow/route.mk flow/padding.tcl flow/cts.tcl flow/clock_gates.tcl \
+	flow/clock_macros.tcl flow/clock_root.tcl flow/clock_flatten.tcl flow/scan_enable_repair.tcl flow/post_cts.tcl
 $(STAMPS)/5_1_grt.sha: $(STAMPS)/4_1_cts.sha flow/global_route.tcl flow/post_global_route.tcl
 $(STAMPS)/5_2_route.sha: $(STAMPS)/5_1_grt.sha flow/decap.tcl
 $(STAMPS)/5_3_fillcell.sha: $(STAMPS)/5_2_route.sha
@@ -217,6 +214,23 @@ $(RESULTS)/6_final.odb: $(STAMPS)/6_report.sha $(RESULTS)/5_route.odb
 	$(RUN_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 cts: $(CAPTURE_CTS_REPORT)
+
+# Clock tree trials: the tree and the global route of the placed design in a
+# layout variant of their own, with settings given as NAME=VALUE in
+# TRIAL_SETTINGS, and the tree report at both stages
+TRIAL = trial
+TRIAL_SETTINGS =
+TRIAL_RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/$(TRIAL)
+TRIAL_DIR = $(BUILD)/trials/$(TRIAL)
+clock-trial: $(RESULTS)/3_5_place_dp.odb flow/clock_tree_report.tcl
+	@mkdir -p $(TRIAL_RESULTS) $(TRIAL_DIR)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TRIAL_RESULTS)/
+	$(RUN_LAYOUT) FLOW_VARIANT=$(TRIAL) $(TRIAL_SETTINGS) do-4_1_cts do-4_cts > $(TRIAL_DIR)/cts.log 2>&1
+	$(call RUN_TREE_REPORT,$(TRIAL_RESULTS)/4_cts.odb,placement,$(TRIAL_DIR)/cts.txt,$(TREE_ACTIVITY)) > $(TRIAL_DIR)/cts_report.log 2>&1
+	$(RUN_LAYOUT) FLOW_VARIANT=$(TRIAL) $(TRIAL_SETTINGS) do-5_1_grt > $(TRIAL_DIR)/grt.log 2>&1
+	$(call RUN_TREE_REPORT,$(TRIAL_RESULTS)/5_1_grt.odb,global_routing,$(TRIAL_DIR)/grt.txt,$(TREE_ACTIVITY)) > $(TRIAL_DIR)/grt_report.log 2>&1
+	@cat $(TRIAL_DIR)/cts.txt $(TRIAL_DIR)/grt.txt
+
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(BASE_FINAL_GDS) $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST)
@@ -280,8 +294,9 @@ base-check: $(BASE_FINAL_DEF) $(BASE_HASH)
 	@echo "Base check: the base layout is the recorded one, and a copy with one cell moved fails"
 
 # The layout that sign-off, the project's checks on the final layout and the
-# hand-off judge: the ECO (LAYOUT=eco) or the base layout (LAYOUT=base)
-LAYOUT = eco
+# hand-off judge: the base layout (LAYOUT=base) or a metal-only ECO of it
+# (LAYOUT=eco)
+LAYOUT = base
 ifeq ($(LAYOUT),eco)
 LAYOUT_DIR = $(ECO_DIR)
 FINAL_DATABASE = $(ECO_RESULTS)/6_final.odb
@@ -299,6 +314,13 @@ FINAL_SYNTH = $(SYNTH_DIR)/$(DESIGN).v
 else
 $(error LAYOUT is eco or base, not $(LAYOUT))
 endif
+
+# Tree report of the final layout, for the picture of the tree
+CLOCK_TREE_REPORT = $(LAYOUT_DIR)/$(DESIGN).clock_tree.txt
+clock-tree-report: $(CLOCK_TREE_REPORT)
+$(CLOCK_TREE_REPORT): $(FINAL_DATABASE) flow/clock_tree_report.tcl
+	$(call RUN_TREE_REPORT,$<,placement,$@,$(TREE_ACTIVITY)) > $@.log 2>&1
+	@cat $@
 
 # The ECO's cells and new nets, close up, from the plan's record
 ECO_PICTURE = runs/$(DESIGN)_eco.png
@@ -354,8 +376,10 @@ $(PLACED_TIMING): $(RESULTS)/3_5_place_dp.odb flow/timing.tcl $(RC_FILE)
 
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks
 # and the whole sign-off command, each reported
+# The ECO's own checks join them when an ECO layout is judged.
 SIGNOFF_STEPS = signoff-capture capture-fault floorplan-final scan-shift xcheck scan-shift-final xcheck-final \
-	base-check eco-check eco-check-fault signoff-run rc-correlation stage-margins timing-check-faults
+	base-check $(if $(filter eco,$(LAYOUT)),eco-check eco-check-fault) signoff-run rc-correlation stage-margins \
+	timing-check-faults
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -377,7 +401,7 @@ CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	@passed=0; failed=0; \
 	for step in ci-model ci-signoff estimator-bench estimator-bench-fault ci-flow ci-equivalence ci-early scan-shift xcheck mutant-proof \
-	    clip-cases eco-check-fault-fixture; do \
+	    clip-cases eco-check-fault-fixture macro-gate-bench macro-gate-bench-fault select-check select-check-fault; do \
 	  echo "CI step: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
@@ -423,14 +447,21 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 # Routed picture with the macros, logic cells, supply straps, pins and
 # keep-out, from the final DEF with the keep-out's obstructions
-ROUTED_PICTURE_eco = runs/$(DESIGN)_routed.png
-ROUTED_PICTURE_base = runs/$(DESIGN)_base.png
-ROUTED_PICTURE = $(ROUTED_PICTURE_$(LAYOUT))
+ROUTED_PICTURE = runs/$(DESIGN)_routed.png
 picture-routed: $(ROUTED_PICTURE)
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture_layout.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(LAYOUT_DIR)/picture_routed.png PICTURE_WIDTH=960 \
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" openroad -no_init -threads $(TOOL_THREADS) -exit flow/picture_layout.tcl
 	magick $(LAYOUT_DIR)/picture_routed.png -colors 32 PNG8:$@
+
+# Clock tree picture with every tree cell coloured by its level and joined to
+# its driver, over the die, macros and registers of the final layout
+CLOCK_PICTURE = runs/$(DESIGN)_clock.png
+.PHONY: picture-clock
+picture-clock: $(CLOCK_PICTURE)
+$(CLOCK_PICTURE): $(FINAL_DEF) $(CLOCK_TREE_REPORT) $(SRAM_LEFS) flow/picture_clock.py
+	python3 flow/picture_clock.py --def $(FINAL_DEF) --lef $(SRAM_LEFS) --tree $(CLOCK_TREE_REPORT) \
+	  --output $@ --title "$(DESIGN), $(LAYOUT) layout"
 
 clean-flow:
 	rm -rf $(BUILD_FLOW)/results $(BUILD_FLOW)/logs $(BUILD_FLOW)/reports $(BUILD_FLOW)/objects $(STAMPS)
@@ -444,6 +475,9 @@ include tests/timing.mk
 # The slope estimator against release 1.1's, with its bad copies
 include tests/estimator/estimator.mk
 
+# The SRAM wrappers' clock gates, with their bad copies
+include tests/macro_gate/macro_gate.mk
+
 # The block bench on the rate clipped scenarios and on the cases
 include tests/cases/cases.mk
 
@@ -454,7 +488,8 @@ ECO_DEF = $(ECO_FINAL_DEF)
 ECO_GDS = $(ECO_FINAL_GDS)
 SPARE_TABLE = runs/spare_cells.rst
 include tests/eco.mk
-eco-check eco-check-fault spare-table: $(BASE_FINAL_DEF) $(BASE_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+eco-check eco-check-fault: $(BASE_FINAL_DEF) $(BASE_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+spare-table: $(BASE_FINAL_DEF) $(if $(filter eco,$(LAYOUT)),$(ECO_FINAL_DEF))
 
 # Hand-off views for chip integration
 include tools/handoff.mk

@@ -1,10 +1,11 @@
 # Macro read clocks
 
-# Each macro's clk1 hangs from the branch of its latest read-data capture
-# flop, through a chain of buffers that runs from the branch to the pin. The
-# read data ends shortly after the rising edge of clk1, so the capture flops
-# must be clocked no later than clk1 at every corner, with the derates of
-# on-chip variation.
+# Each macro's read clock gate hangs from the branch of its latest read-data
+# capture flop, beside the branch's driver, and a chain of buffers runs from
+# the gate to the clk1 pin. The read data ends shortly after the rising edge
+# of clk1, so the capture flops must be clocked no later than clk1 at every
+# corner, with the derates of on-chip variation. With the gate at the head of
+# the chain, the chain is quiet in the cycles without a read.
 set block [ord::get_db_block]
 set buffer_cell $::env(CLK1_BUFFER_CELL)
 set buffer_count $::env(CLK1_BUFFERS)
@@ -61,7 +62,9 @@ foreach inst [$block getInsts] {
     }
   }
   set branch [[$latest findITerm CLK] getNet]
-  $clk1 connect $branch
+  set gate [get_branch_driver [$clk1 getNet]]
+  set gate [$gate getInst]
+  [$gate findITerm CLK] connect $branch
 
   # Spread the buffers evenly from the branch's driver to just outside the
   # macro edge that holds the pin, so that no stage drives a long wire and the
@@ -69,6 +72,7 @@ foreach inst [$block getInsts] {
   set driver_box [[[get_branch_driver $branch] getInst] getBBox]
   set from_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
   set from_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  $gate setLocation [$driver_box xMin] [$driver_box yMin]
   set pin_box [$clk1 getBBox]
   set macro_box [$inst getBBox]
   set to_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -85,8 +89,8 @@ foreach inst [$block getInsts] {
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] -location $location \
       -buffer_name "clk1_buf_${hung}_$stage" -net_name "clk1_net_${hung}_$stage"
   }
-  puts [format "Macro clocks: %s clk1 below %s (%d flops, latest %.3f ns at %s), %d buffers" \
-    $name [$branch getName] [llength $flops] $latest_arrival $slow_scene $buffer_count]
+  puts [format "Macro clocks: %s read gate %s below %s (%d flops, latest %.3f ns at %s), %d buffers" \
+    $name [$gate getName] [$branch getName] [llength $flops] $latest_arrival $slow_scene $buffer_count]
   incr hung
 }
 puts "Macro clocks: $hung macros"

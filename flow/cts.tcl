@@ -4,11 +4,12 @@ set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/padding.tcl
 
-# Take every macro's read clock clk1 off the clock net. The tree builder would
-# balance it against the registers on a macro branch of its own and clock it
-# early, while the read-data capture flops need it late. The tree is built
-# for the registers alone, and clock_macros.tcl hangs clk1 below the capture
-# flops' branch.
+# Take every macro's read clock off the clock net. The tree builder would
+# balance it against the registers on a branch of its own and clock it early,
+# while the read-data capture flops need it late. clk1 is driven by the read
+# port's clock gate, whose clock input leaves the net here; the tree is built
+# for the registers alone, and clock_macros.tcl hangs the gate below the
+# capture flops' branch.
 set detached 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -18,7 +19,18 @@ foreach inst [$block getInsts] {
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     error "Clock tree: [$inst getName] has no clk1 on a net"
   }
-  $pin disconnect
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "Clock tree: clk1 of [$inst getName] is not driven by a clock gate"
+  }
+  [$gate findITerm CLK] disconnect
   incr detached
 }
-puts "Clock tree: clk1 of $detached macros taken off the clock net"
+puts "Clock tree: the read clock gates of $detached macros taken off the clock net"
+
+source $::env(FLOW_DIR)/clock_gates.tcl

@@ -10,6 +10,18 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) $(CTS_TOOL_ARGS)
 export CLK1_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_16
 
+# Clock gates whose registers span more than CLOCK_GATE_SPAN um, or number
+# more than CLOCK_GATE_SINKS, are copied once for each group of registers
+# before the tree is built, and the tree's root moves to the pin after it.
+export CLOCK_GATE_SPAN = 500
+export CLOCK_GATE_SINKS = 250
+export CLOCK_ROOT_AT_PIN = 1
+
+# Switches of two tree trials, both off: gates as leaves of the tree with
+# no buffer below them, and one stage taken out of every branch
+export CLOCK_GATE_LEAVES = 0
+export CLOCK_FLATTEN = 0
+
 # The derates take 10% of the latency that clk1 shares with its capture
 # flops, about 0.1 ns at the fast corner, and the chain must outlast that.
 export CLK1_BUFFERS = 5
@@ -17,7 +29,10 @@ export CLK1_BUFFERS = 5
 # Repair after the tree, in POST_CTS_TCL once the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export SETUP_SLACK_MARGIN = 0.1
+# Repair keeps 0.6 ns of setup slack in hand. The copies of the clock gates
+# leave paths between two copies of one gate less common tree, and sign-off
+# read 0.42 ns on such a path with 0.1 ns kept in hand.
+export SETUP_SLACK_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routed and extracted wires come out longer than the estimates, so repair

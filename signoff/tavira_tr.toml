@@ -4,7 +4,7 @@ include = "signoff/tavira_tr.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/eco"
+layout = "build/flow"
 
 # functional mode
 [[mode]]

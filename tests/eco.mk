@@ -25,6 +25,7 @@ eco-check-fault-fixture: tests/eco_check.py tests/test_eco_check.py
 	python3 tests/test_eco_check.py --fixture --cell-gds $(ECO_CELL_GDS) --threads $(ECO_CHECK_THREADS) \
 	  --timeout 120 --work $(ECO_CHECK_DIR)/fixture
 
-# spare cells of the base, marked used or free by the ECO
+# spare cells of the base, marked used or free by the ECO when one is judged
 spare-table: scripts/spare_table.py
-	python3 scripts/spare_table.py --def $(ECO_BASE_DEF) --eco-def $(ECO_DEF) --lef $(CELL_LEF) --output $(SPARE_TABLE)
+	python3 scripts/spare_table.py --def $(ECO_BASE_DEF) $(if $(filter eco,$(LAYOUT)),--eco-def $(ECO_DEF)) \
+	  --lef $(CELL_LEF) --output $(SPARE_TABLE)

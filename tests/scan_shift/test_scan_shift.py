@@ -95,7 +95,10 @@ def main():
     results = [
         run("missing", arguments.work / "no_such_netlist.v", ["is missing"]),
         run("cut", cut, ["chain 3 breaks", "chain 3: the pattern never came out"]),
-        run("held", held, ["chain 5: the pattern never came out"]),
+        # The held flop loads its functional input, which may come from
+        # another flop of the chain, so the pattern either never comes out
+        # or comes out after the wrong count.
+        run("held", held, ["chain 5:", "chains do not shift as the netlist says"]),
         run("spare", spare, ["scan flops are in no chain"]),
     ]
 
