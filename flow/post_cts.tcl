@@ -3,7 +3,7 @@
 if {[info exists ::env(CLOCK_FLATTEN)] && $::env(CLOCK_FLATTEN)} {
   source $::env(FLOW_DIR)/clock_flatten.tcl
 }
-if {![info exists ::env(CLOCK_ROOT_AT_PIN)] || $::env(CLOCK_ROOT_AT_PIN)} {
+if {[info exists ::env(CLOCK_ROOT_AT_PIN)] && $::env(CLOCK_ROOT_AT_PIN)} {
   source $::env(FLOW_DIR)/clock_root.tcl
 }
 source $::env(FLOW_DIR)/clock_macros.tcl

@@ -12,15 +12,17 @@ export CLK1_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_16
 
 # Clock gates whose registers span more than CLOCK_GATE_SPAN um, or number
 # more than CLOCK_GATE_SINKS, are copied once for each group of registers
-# before the tree is built, and the tree's root moves to the pin after it.
+# before the tree is built.
 export CLOCK_GATE_SPAN = 500
 export CLOCK_GATE_SINKS = 250
-export CLOCK_ROOT_AT_PIN = 1
 
-# Switches of two tree trials, both off: gates as leaves of the tree with
-# no buffer below them, and one stage taken out of every branch
+# Switches of three tree trials, all off: gates as leaves of the tree with
+# no buffer below them, one stage taken out of every branch, and the root
+# moved to the pin after the tree, which spread the registers' arrivals
+# past 0.3 ns at the slow corner
 export CLOCK_GATE_LEAVES = 0
 export CLOCK_FLATTEN = 0
+export CLOCK_ROOT_AT_PIN = 0
 
 # The derates take 10% of the latency that clk1 shares with its capture
 # flops, about 0.1 ns at the fast corner, and the chain must outlast that.
