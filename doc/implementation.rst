@@ -671,6 +671,222 @@ from their branch. The rest are control registers that load in most cycles
 or hold state across the symbol, and a gate would add one cell to their
 clock path for little energy. They stay free.
 
+Trials of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Each trial built the tree and the global route of one placement in a layout
+variant of its own (``make clock-trial TRIAL=NAME TRIAL_SETTINGS=...``) and
+was read with ``make``'s tree report at both stages. Arrivals and cells
+are those of the ``core_clk`` registers at ``ss_100C_1v60`` on the flow's
+estimate after the tree, the hold buffers and slacks those after the global
+route. The tree power is the clock cells' at the typical corner, with each
+gate at its workload duty from run W17's activity and each macro port gate
+at its port's select duty there. Gates that R17 lacks get the clock's
+activity, so that estimate is high for V10 to V12. V0 to V9 share one
+placement of the netlist with the macro port gates, and V10 to V12 one of
+the netlist that also gates the loop filter and the status unit.
+
+.. list-table:: Tree trials of release 1.4
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Mean / latest (ns)
+     - Cells below the pin
+     - Clock buffers
+     - Hold buffers
+     - Tree power (mW)
+     - Setup / hold at global route (ns)
+   * - V0
+     - the stock tree on the netlist with the macro port gates
+     - 3.96 / 4.03
+     - 11 to 14
+     - 825
+     - 663
+     - 8.64
+     - +0.569 / +0.112
+   * - V1
+     - gates copied by region (over 500 um or 250 registers) and placed
+       at their registers' centre
+     - 3.24 / 3.33
+     - 7 to 9
+     - 613
+     - 167
+     - 8.38
+     - +0.366 / +0.079
+   * - V2
+     - as V1, copies of at most 100 registers
+     - 3.54 / 3.61
+     - 9 to 12
+     - 824
+     - 295
+     - 8.71
+     - +0.663 / +0.110
+   * - V3
+     - as V1, copies of at most 60 registers within 300 um
+     - 3.78 / 3.89
+     - 7 to 9
+     - 687
+     - 252
+     - 8.28
+     - +0.933 / +0.089
+   * - V4
+     - copies of at most 24 registers within 100 um, driving their
+       registers as leaves of the tree
+     - 3.00 / 3.17
+     - 6 to 9
+     - 383
+     - 138
+     - 8.71
+     - +0.431 / +0.100
+   * - V5
+     - as V4, groups cut in strips of equal count
+     - 3.23 / 3.34
+     - 7 to 11
+     - 425
+     - 340
+     - 9.35
+     - +0.258 / +0.104
+   * - V6
+     - as V5, at most 16 registers within 80 um
+     - 4.02 / 4.13
+     - 7 to 10
+     - 340
+     - 358
+     - 9.79
+     - +0.332 / +0.109
+   * - V7
+     - as V4, leaves only where a copy is that small
+     - 3.38 / 3.53
+     - 7 to 10
+     - 539
+     - 224
+     - 9.07
+     - +0.626 / +0.097
+   * - V8
+     - as V1, then one stage taken out of every branch (the buffer below
+       each gate, the highest pad of the free branches)
+     - 3.61 / 4.01
+     - 7 to 10
+     - 573
+     - 804
+     - 8.67
+     - +0.254 / +0.097
+   * - V9
+     - as V1, repair keeping 0.6 ns of setup in hand
+     - 3.24 / 3.33
+     - 7 to 9
+     - 613
+     - 166
+     - 8.38
+     - +1.367 / +0.081
+   * - V10 (R18)
+     - as V9, with the loop filter and the status unit gated
+     - 3.32 / 3.40
+     - 7 to 9
+     - 664
+     - 227
+     - 8.49
+     - +0.714 / +0.097
+   * - V11
+     - as V10, the root moved to the pin after the tree
+     - 3.25 / 3.33
+     - 7 to 9
+     - 664
+     - 226
+     - 8.50
+     - +1.372 / +0.094
+   * - V12
+     - as V10, with the read-data capture flops behind gates
+     - 3.80 / 3.87 (final database)
+     - 8 to 11
+     - 572
+     - 217
+     - not estimated
+     - +1.251 / +0.100
+
+Layout R18 is trial V10. The copies by region (V1) are the change that
+counts. They took the tree
+from 11 to 14 cells below the pin to 7 to 9, and its mean arrival from
+3.96 to 3.24 ns. On V0 the pipeline gate's 1,525 registers again needed
+four levels below the gate, and on V1 its seven copies need two or three.
+Smaller copies (V2, V3) gave the top of the tree more sinks, which the
+builder joined in twos with padding, so the tree came out deeper. Gates as
+leaves (V4) cut the cells below the pin to 6 to 9 and the mean to 3.00 ns,
+but a copy of k-means can hold 36 registers and drive them with up to
+0.71 ns of slew at the slow corner, far over the 0.25 ns aim, and bounded
+groups (V5 to V7) cost the arrival back. Taking a stage out of every branch
+after the tree (V8) left branches of very different load, which repair
+buffered again.
+
+The copies cost setup margin that the plan didn't foresee. A path between
+registers of two copies of one gate shares the tree only above the copies,
+and sign-off read +0.416 ns on V1's layout with repair keeping 0.1 ns in
+hand (run Q1: the launch clock 3.35 ns, the capture clock 3.02 ns, the
+common part 0.49 ns). Repair now keeps 0.6 ns in hand (V9). The logic's
+power rose from 10.90 mW on run Q1 to 11.35 mW on run Q2, whose netlist
+also gates the loop filter and the status unit.
+
+The registers of the loop filter and the status unit (D3 in the
+design review) load about twice in a symbol. On run Q1 they took 0.99 mW,
+0.30 mW of it in their leaves of the tree, so they are gated in R18 (V10),
+which gave a tree of 7.97 mW in run Q2. The builder had placed the root
+169 um above the pin on that netlist, and V11 moved it to the pin after
+the tree. The mean arrival fell by 0.05 ns, but the root's two branches
+changed unequally, and sign-off read the registers' arrivals spread over
+0.309 ns at the slow corner (run Q5), past the 0.30 ns that the release
+allows. V11 is not kept. The capture flops were gated too in V12, each with a gate enabled
+in the cycle after a read and the read gate hung beside it. That took the
+tree to 7.73 mW (run Q3), but the capture gates stand at the macros, at the
+die's edges, and their branches set the tree's depth, with 3.71 ns of mean
+arrival at sign-off. V12 is not kept.
+
+.. list-table:: Sign-off runs on trial layouts (``signoff run --only``)
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - ``core_clk`` arrival, ss (ns)
+     - Skew (ns)
+     - Clock tree power (mW)
+     - Workload power (mW)
+     - Setup / hold (ns)
+   * - W17
+     - R17
+     - 3.653
+     - 0.237
+     - 8.915
+     - 107.79
+     - +0.629 / +0.115
+   * - Q1
+     - V1
+     - 3.178
+     - 0.231
+     - 8.180
+     - 78.16
+     - +0.416 / +0.069
+   * - Q2
+     - V10
+     - 3.253
+     - 0.276
+     - 7.969
+     - 77.72
+     - +0.781 / +0.085
+   * - Q3
+     - V12
+     - 3.713
+     - 0.289
+     - 7.729
+     - 78.16
+     - +1.251 / +0.088
+   * - Q5
+     - V11
+     - 3.207
+     - 0.309
+     - 7.967
+     - 78.24
+     - +1.402 / +0.094
+
 Repair after the tree
 ---------------------
 
@@ -1198,16 +1414,12 @@ layout, every chain's flops in shift order, into
 ``build/eco/tavira_tr_chains.txt``, and the hand-off carries the same
 description.
 
-The base layout stays buildable from its own commit. The Makefile writes
-the RTL of commit 19864b8, release 1.2, into ``build/base_rtl`` at every
-call, and synthesis of the base reads it. A committed copy of the base
-netlist would bypass the synthesis that the flow and its equivalence proof
-rest on, and a parameter would leave a switched-off flag in the RTL, whose
-synthesis need not give R15's netlist. The commit gives exactly the RTL that
-release 1.2 signed off, with nothing to keep in step, but a checkout needs
-the project's history, not a bare export. ``make base-check`` compares the
-hash of the base DEF with ``runs/base_layout.sha256``, so that an ECO never
-starts from a base other than the recorded one.
+Release 1.3 built its base R16 from release 1.2's RTL, which the Makefile
+wrote out of commit 19864b8. From release 1.4 on, the base layout (R18) is
+built from the RTL as it stands, and ``make eco`` stays for the next
+metal-only change of that base. ``make base-check`` compares the hash of the
+base DEF with ``runs/base_layout.sha256``, so that an ECO never starts from
+a base other than the recorded one.
 
 ``tests/eco_check.py`` compares R16 and R17 as the mask shop would see
 them: every GDS layer below ``mcon`` must be identical and R17's DEF must

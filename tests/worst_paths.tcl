@@ -19,5 +19,5 @@ read_spef $::env(PATHS_SPEF)
 # the worst paths in full, one per endpoint
 set count $::env(PATHS_COUNT)
 report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout cap slew} -digits 3 > $::env(PATHS_REPORT)
+  -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $::env(PATHS_REPORT)
 puts "Worst paths: wrote $count paths a group to $::env(PATHS_REPORT)"
