@@ -23,6 +23,10 @@ module loop_premise (
   logic [11:0] symbol_count;
   logic        correction_done;
 
+  // functional mode
+  logic        scan_en;
+  assign scan_en = 1'b0;
+
   loop_filter u_loop (.*);
 
   logic started = 1'b0;

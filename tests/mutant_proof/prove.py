@@ -185,11 +185,15 @@ def jobs(work):
     write_copy(gated, RTL / "loop_filter.sv", "      nco_load <= solve_valid;\n",
                "      nco_load <= solve_valid && applied;\n", "the NCO load")
 
+    # The units' clock gates are the latches of models.sv, which the prover
+    # turns into clock enables, so one clock stays.
+    def gated_unit(top):
+        return ["hierarchy -top " + top, "proc", "flatten", "prep -top " + top, "formalff -declockgate"]
+
     def status(miter_file, mutant_file):
-        files = [RTL / "status_unit.sv", mutant_file, miter_file]
+        files = [RTL / "status_unit.sv", mutant_file, miter_file, HERE / "models.sv"]
         script = ["read_slang --keep-hierarchy --top status_miter "
-                  + " ".join(f.name for f in files),
-                  "prep -top status_miter"]
+                  + " ".join(f.name for f in files)] + gated_unit("status_miter")
         return sby_file("prove", False, "abc pdr", script, files)
 
     def slope_job(premise):
@@ -203,9 +207,9 @@ def jobs(work):
         return sby_file("prove", True, "abc pdr", script, files)
 
     def loop_job():
-        files = [RTL / "loop_filter.sv", HERE / "loop_premise.sv"]
-        script = ["read_slang --keep-hierarchy --top loop_premise " + " ".join(f.name for f in files),
-                  "prep -top loop_premise"]
+        files = [RTL / "loop_filter.sv", HERE / "loop_premise.sv", HERE / "models.sv"]
+        script = ["read_slang --keep-hierarchy --top loop_premise "
+                  + " ".join(f.name for f in files)] + gated_unit("loop_premise")
         return sby_file("prove", False, "abc pdr", script, files)
 
     def nco_job(miter_file):
@@ -215,9 +219,9 @@ def jobs(work):
         return sby_file("prove", False, "abc pdr", script, files)
 
     def rate_job(filter_file):
-        files = [filter_file, HERE / "rate_premise.sv"]
-        script = ["read_slang --keep-hierarchy --top rate_premise " + " ".join(f.name for f in files),
-                  "prep -top rate_premise"]
+        files = [filter_file, HERE / "rate_premise.sv", HERE / "models.sv"]
+        script = ["read_slang --keep-hierarchy --top rate_premise "
+                  + " ".join(f.name for f in files)] + gated_unit("rate_premise")
         return sby_file("prove", False, "abc pdr", script, files)
 
     def spacing_job(top, mode="prove", engine="abc pdr", depth=None, free_sweep=False):
@@ -249,7 +253,10 @@ def jobs(work):
         return sby_file(mode, False, engine, script, files + [top], depth)
 
     return [
-        ("status", status(miter, mutant), "PASS"),
+        # Since the status unit's held registers stand behind a clock gate,
+        # the mutant's weight_short loads only in a packet's cycles and shows
+        # in the next header, so the unit claim no longer holds.
+        ("status", status(miter, mutant), "FAIL"),
         ("loop", loop_job(), "PASS"),
         ("slope", slope_job(slope), "PASS"),
         ("spacing", spacing_job(spacing), "PASS"),

@@ -27,7 +27,7 @@ module status_miter (
   logic [10:0] design_index, mutant_index;
 
   status_unit u_design (
-    .clk, .rst_n, .solve_valid, .solve_delta, .weight_low, .denom_low,
+    .clk, .rst_n, .scan_en (1'b0), .solve_valid, .solve_delta, .weight_low, .denom_low,
     .nco_load, .applied, .rate_clipped, .symbol_count, .nco_rate, .lost_count,
     .out_valid (design_valid),
     .out_data  (design_data),
@@ -37,7 +37,7 @@ module status_miter (
   );
 
   status_unit_mutant u_mutant (
-    .clk, .rst_n, .solve_valid, .solve_delta, .weight_low, .denom_low,
+    .clk, .rst_n, .scan_en (1'b0), .solve_valid, .solve_delta, .weight_low, .denom_low,
     .nco_load, .applied, .rate_clipped, .symbol_count, .nco_rate, .lost_count,
     .out_valid (mutant_valid),
     .out_data  (mutant_data),
