@@ -146,7 +146,7 @@ $(STAMPS)/2_2_floorplan_macro.sha: $(STAMPS)/2_1_floorplan.sha flow/macros.tcl
 $(STAMPS)/2_3_floorplan_tapcell.sha: $(STAMPS)/2_2_floorplan_macro.sha flow/tapcell.tcl
 $(STAMPS)/2_4_floorplan_pdn.sha: $(STAMPS)/2_3_floorplan_tapcell.sha flow/pdn.tcl flow/pdn_pins.tcl
 $(STAMPS)/3_1_place_gp_skip_io.sha: $(STAMPS)/2_4_floorplan_pdn.sha flow/scan_stitch.tcl
-$(STAMPS)/3_2_place_iop.sha: $(STAMPS)/3_1_place_gp_skip_io.sha flow/pins.tcl
+$(STAMPS)/3_2_place_iop.sha: $(STAMPS)/3_1_place_gp_skip_io.sha flow/pins.tcl flow/pin_positions.txt
 $(STAMPS)/3_3_place_gp.sha: $(STAMPS)/3_2_place_iop.sha flow/post_global_place.tcl flow/capture_flops.tcl flow/checks.tcl \
 	flow/spares.tcl
 $(STAMPS)/3_4_place_resized.sha: $(STAMPS)/3_3_place_gp.sha
@@ -194,7 +194,7 @@ SLOW_CAPTURE_LIBS = $(SLOW_CELL_LIB) $(SRAM_LIBS)
 FAST_CAPTURE_LIBS = $(FAST_CELL_LIB) $(SRAM_LIBS)
 
 $(STAMPS)/4_1_cts.sha: $(STAMPS)/3_5_place_dp.sha $(SDC) flow/route.mk flow/padding.tcl flow/cts.tcl flow/clock_gates.tcl \
-	flow/clock_macros.tcl flow/clock_root.tcl flow/clock_flatten.tcl flow/scan_enable_repair.tcl flow/post_cts.tcl
+	flow/clock_macros.tcl flow/clock_root.tcl flow/clock_flatten.tcl flow/clock_trim.tcl flow/scan_enable_repair.tcl flow/post_cts.tcl
 $(STAMPS)/5_1_grt.sha: $(STAMPS)/4_1_cts.sha flow/global_route.tcl flow/post_global_route.tcl
 $(STAMPS)/5_2_route.sha: $(STAMPS)/5_1_grt.sha flow/decap.tcl
 $(STAMPS)/5_3_fillcell.sha: $(STAMPS)/5_2_route.sha
@@ -418,7 +418,8 @@ ci-model:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 
-CHECK_INPUTS = --floorplan $(FLOORPLAN_DEF) --config flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+CHECK_INPUTS = --floorplan $(FLOORPLAN_DEF) --config flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	--pin-positions flow/pin_positions.txt
 ci-flow: $(PLACED_DEF) $(FLOORPLAN_DEF) $(PLACED_TIMING) $(SYNTH_DIR)/cells.txt
 	$(CHECK_LAYOUT_LOGS) $(wildcard $(LOGS)/[23]_*.log)
 	python3 tests/check_floorplan.py --placed $(PLACED_DEF) $(CHECK_INPUTS)

@@ -58,6 +58,7 @@ export PDN_MET5_PITCH = 108.8
 # Placement: scan chains after the first placement, pins by edge
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_POSITIONS = $(FLOW_DIR)/pin_positions.txt
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export SCAN_CHAIN_LIMIT = 650

@@ -88,3 +88,38 @@ set exclude_y [ord::dbu_to_microns [expr {[$die yMax] - $keepout}]]
 set ::env(PLACE_PINS_ARGS) "-exclude top:$exclude_x-[ord::dbu_to_microns [$die xMax]]\
   -exclude right:$exclude_y-[ord::dbu_to_microns [$die yMax]]"
 puts "Pins: $::env(PLACE_PINS_ARGS)"
+
+# Pins stay where release 1.3 placed them, each shape as it was, fixed, so
+# that the placer leaves them.
+set tech [ord::get_db_tech]
+set positions [open $::env(PIN_POSITIONS)]
+set fixed 0
+while {[gets $positions line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name layer_name x_min y_min x_max y_max
+  set bterm [$block findBTerm $name]
+  set layer [$tech findLayer $layer_name]
+  if {$bterm eq "NULL" || $layer eq "NULL"} {
+    error "Pins: $name on $layer_name of the recorded positions is not in the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+  $bpin setPlacementStatus FIRM
+  incr fixed
+}
+close $positions
+set signals 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signals
+  }
+}
+if {$fixed != $signals} {
+  error "Pins: $fixed recorded positions for $signals signal ports"
+}
+puts "Pins: $fixed pins fixed at the positions of release 1.3"

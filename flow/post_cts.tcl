@@ -6,6 +6,9 @@ if {[info exists ::env(CLOCK_FLATTEN)] && $::env(CLOCK_FLATTEN)} {
 if {[info exists ::env(CLOCK_ROOT_AT_PIN)] && $::env(CLOCK_ROOT_AT_PIN)} {
   source $::env(FLOW_DIR)/clock_root.tcl
 }
+if {[info exists ::env(CLOCK_TRIM_WINDOW)] && $::env(CLOCK_TRIM_WINDOW) ne ""} {
+  source $::env(FLOW_DIR)/clock_trim.tcl
+}
 source $::env(FLOW_DIR)/clock_macros.tcl
 
 # Read the constraints again now that the tree is built, so that the port

@@ -16,6 +16,12 @@ export CLK1_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GATE_SPAN = 500
 export CLOCK_GATE_SINKS = 250
 
+# After the tree, every leaf whose registers see the clock more than
+# CLOCK_TRIM_WINDOW ns before the latest leaf gets a buffer ahead of it, so
+# that the registers' arrivals spread over less than the 0.3 ns allowed.
+export CLOCK_TRIM_WINDOW = 0.22
+export CLOCK_TRIM_CELL = sky130_fd_sc_hd__clkbuf_4
+
 # Switches of three tree trials, all off: gates as leaves of the tree with
 # no buffer below them, one stage taken out of every branch, and the root
 # moved to the pin after the tree, which spread the registers' arrivals

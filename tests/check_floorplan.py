@@ -98,6 +98,7 @@ def read_def_text(text, path="DEF"):
     if not units or not die:
         raise ValueError(f"{path}: no UNITS or DIEAREA")
     scale = float(units.group(1))
+    design["scale"] = scale
     design["die"] = tuple(int(value) / scale for value in die.groups())
 
     design["rows"] = []
@@ -333,6 +334,36 @@ def check_keepout(design, masters, failures):
     routed = [wire for wire in design["signal_wires"] if touches(wire[2:], keepout)]
     failures.check(not routed, f"{len(routed)} signal wires in the keep-out, such as {routed[:1]}")
     print(f"check_floorplan: keep-out {keepout[0]:.2f} {keepout[1]:.2f} {keepout[2]:.2f} {keepout[3]:.2f} um checked")
+
+
+def read_pin_positions(path):
+    positions = {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, layer, *box = line.split()
+            positions[name] = (layer, *[int(value) for value in box])
+    if not positions:
+        raise ValueError(f"no pin in {path}")
+    return positions
+
+
+def check_pin_positions(design, positions, scale, failures):
+    moved = 0
+    for name, (layer, x1, y1, x2, y2) in positions.items():
+        use, shapes = design["pins"].get(name, ("SIGNAL", []))
+        if not failures.check(bool(shapes), f"pin {name} of the recorded positions is not placed"):
+            continue
+        shape = shapes[0]
+        recorded = (layer, x1 / scale, y1 / scale, x2 / scale, y2 / scale)
+        same = shape[0] == layer and all(abs(a - b) < 0.5 / scale for a, b in zip(shape[1:5], recorded[1:]))
+        if not failures.check(same, f"pin {name} is not at its recorded position: {shape[:5]} against {recorded}"):
+            moved += 1
+    signals = [name for name, (use, shapes) in design["pins"].items() if use not in ("POWER", "GROUND")]
+    failures.check(len(signals) == len(positions),
+                   f"{len(signals)} signal pins against {len(positions)} recorded positions")
+    print(f"check_floorplan: {len(positions) - moved} of {len(positions)} pins at their recorded positions")
 
 
 def pin_edge(design, x1, y1, x2, y2):
@@ -590,6 +621,7 @@ def main():
     parser.add_argument("--final", help="DEF of the final routed design, written from its database")
     parser.add_argument("--config", required=True, help="the flow's settings")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pin-positions", help="pin shapes that every layout must keep")
     args = parser.parse_args()
 
     failures = Failures()
@@ -604,6 +636,9 @@ def main():
         check_macros(placed, masters, failures)
         check_keepout(placed, masters, failures)
         check_pins(placed, failures)
+        if args.pin_positions:
+            positions = read_pin_positions(args.pin_positions)
+            check_pin_positions(placed, positions, placed["scale"], failures)
         check_chains(placed, masters, failures)
         if args.final:
             final = read_def(args.final)
@@ -613,6 +648,8 @@ def main():
             check_macros(final, masters, failures)
             check_keepout(final, masters, failures)
             check_pins(final, failures)
+            if args.pin_positions:
+                check_pin_positions(final, positions, final["scale"], failures)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"check_floorplan: FAIL, cannot read the inputs: {error!r}")
         return 2

@@ -17,6 +17,8 @@ def run_check(placed, args, final=None):
                "--config", args.config, "--lef", *args.lef]
     if final:
         command += ["--final", str(final)]
+    if args.pin_positions:
+        command += ["--pin-positions", args.pin_positions]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -114,6 +116,19 @@ def wire_in_keepout(text, args):
     return text[:start] + new + text[start + len(old):]
 
 
+def pin_moved(text, args):
+    # Move the first signal pin 0.46 um along its edge.
+    if not args.pin_positions:
+        raise ValueError("no recorded pin positions to hold the layout to")
+    pins = text.index("\nPINS ")
+    signal = pins + text[pins:].index("+ USE SIGNAL")
+    match = re.search(r"\+ (PLACED|FIXED) \( (\d+) (\d+) \)", text[signal:])
+    start = signal + match.start()
+    old = match.group(0)
+    new = f"+ {match.group(1)} ( {int(match.group(2)) + 460} {match.group(3)} )"
+    return text[:start] + new + text[start + len(old):]
+
+
 FINAL_CASES = [
     ("keepout_unobstructed", keepout_unobstructed, "no routing blockage over the keep-out"),
     ("wire_in_keepout", wire_in_keepout, "signal wires in the keep-out"),
@@ -124,6 +139,7 @@ CASES = [
     ("long_chain", long_chain, "over 700"),
     ("chain_ends_on_synchronizer", chain_ends_on_synchronizer, "ends on synchronizer stage"),
     ("spare_in_use", spare_in_use, "flops in no chain"),
+    ("pin_moved", pin_moved, "is not at its recorded position"),
 ]
 
 
@@ -134,6 +150,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--final", help="DEF of the final routed design, for its own bad cases")
+    parser.add_argument("--pin-positions", help="pin shapes that every layout must keep")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     work = Path(args.work)
