@@ -279,7 +279,7 @@ Changes after release 1.3
 -------------------------
 
 Release 1.3 is commit 8ccb655, layout R17. Release 1.4 keeps its function
-and builds a new base, R18, from its RTL with a shallower clock tree and
+and builds a new base, R19, from its RTL with a shallower clock tree and
 with the macro ports' clocks gated (*Tavira-TR implementation*, section
 Clock tree).
 
@@ -304,9 +304,9 @@ Clock tree).
        silicon saving can be smaller.
      - The wrapper bench (``make macro-gate-bench``), which counts the
        edges at each macro clock pin against the selected cycles and reads
-       back every write, with eight bad copies of the wrappers that must
+       back every write, with ten kinds of bad copy of the wrappers that must
        fail it; the twelve block cases; sign-off's equivalence and rtl
-       checks on R18.
+       checks on R18 and R19.
    * - D2
      - An idle read port's data pins now hold the last word read, where
        the kit's model gave X after every edge of ``clk1``, so the capture
@@ -317,7 +317,7 @@ Clock tree).
      - The twelve block cases, which compare every output word; the
        wrapper bench compares read data only after a read.
    * - D3
-     - The loop filter's and the status unit's held registers (181 flops)
+     - The loop filter's and the status unit's held registers (178 flops)
        load only around a solve, about twice in a symbol of 2,056 cycles,
        but stood behind no clock gate, so they and their leaves of the
        tree took the clock in every cycle.
@@ -329,4 +329,15 @@ Clock tree).
      - The twelve block cases, whose status packets carry every one of
        these registers; the loop and reset_core cases with the rate
        clipped scenarios; sign-off's mutants, rtl and equivalence checks.
+   * - D4
+     - The pin placer placed the pins again for every netlist, so the first
+       base of release 1.4 (layout R18) had 135 of its 160 signal pins
+       elsewhere than release 1.3, and the chip's routing to them would
+       have had to change.
+     - high
+     - Every signal pin is created with the shape that R17 has and fixed
+       before placement, from ``flow/pin_positions.txt``.
+     - The floorplan check holds the placed and the final DEF to that file
+       (``make ci-flow``, ``make floorplan-final``), and fails on a layout
+       whose first pin moves by 0.46 um.
 

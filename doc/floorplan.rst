@@ -181,6 +181,14 @@ The gaps are measured on the placed macros.
 Signal pins lie on met2 (north and south) and met3 (west and east). No pin
 may lie on the 170 um of either edge beside the keep-out.
 
+From release 1.4 on, every signal pin keeps the place and shape that it
+has in layout R17 of release 1.3, so that the chip's routing to the block
+holds from release to release. ``flow/pin_positions.txt`` lists them, as
+written by ``flow/pin_positions.py`` from R17's DEF, and ``flow/pins.tcl``
+creates each pin from it and fixes it before the pin placer runs, which
+then places no pin. The stretches above still bound where a new pin could
+go.
+
 Keep-out
 --------
 
@@ -302,12 +310,14 @@ the log check failed on the constraint.
 ``tests/check_floorplan.py`` then reads the floorplan and the placed design
 as DEF with the flow's settings and checks the utilization (45% within 1.5
 points), the aspect ratio, the macro rows, orientations, grid and gaps, the
-keep-out, the pin edges and layers, the supply pins, every scan chain (at
+keep-out, the pin edges and layers, every signal pin at its recorded place
+and shape, the supply pins, every scan chain (at
 most 700 flops, one domain, chain 0 on ``afe_clk``, no end on a synchronizer
 stage, synchronizer stages consecutive, every flop in one chain) and the
 ``scan_en`` tree. ``tests/test_check_floorplan.py`` shows that it fails on
 a macro in the keep-out, on a chain of over 700 flops, on a chain that ends
-on a reset synchronizer stage and on a missing input.
+on a reset synchronizer stage, on a pin moved by 0.46 um and on a missing
+input.
 
 Timing after placement
 ----------------------

@@ -665,11 +665,12 @@ Registers behind no gate
 groups are the 208 read-data capture flops of the macros, the loop filter
 (103), the NCO (91), the status unit (81), the output link (63), the slope
 estimator's control (89 with the reciprocal) and the resampler and tone
-pipeline control (84). The capture flops can't be gated with the read, since
-each must be clocked no later than its macro's ``clk1`` and ``clk1`` hangs
-from their branch. The rest are control registers that load in most cycles
-or hold state across the symbol, and a gate would add one cell to their
-clock path for little energy. They stay free.
+pipeline control (84). The plan left them free, since a gate adds a cell to
+their clock path. The trials below measured what they take. The loop
+filter's and the status unit's held registers load about twice in a
+symbol, and R19 gates them. The capture flops were gated in a trial, which
+cost more in arrival than it saved in power, and the rest were not tried.
+R19 has 629 registers behind no gate.
 
 Trials of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~
@@ -804,9 +805,42 @@ the netlist that also gates the loop filter and the status unit.
      - 217
      - not estimated
      - +1.251 / +0.100
+   * - V13
+     - as V10, every signal pin fixed where release 1.3 had it
+     - 3.63 / 3.70
+     - 8 to 10
+     - 608
+     - 440
+     - 8.27
+     - +1.139 / +0.100
+   * - V14
+     - as V13, the tree evened out after it (``repair_clock_tree
+       -max_skew 0.25``)
+     - 3.63 / 3.70
+     - 8 to 10
+     - 608
+     - 440
+     - 8.27
+     - +1.139 / +0.100
+   * - V15, V16
+     - as V13, a skew bound of 0.25 ns; no skew on purpose
+     - 3.63 / 3.70
+     - 8 to 10
+     - 608
+     - 440
+     - 8.27
+     - +1.139 / +0.100
+   * - V17 (R19)
+     - as V13, a buffer ahead of every leaf more than 0.22 ns early
+     - 3.63 / 3.70
+     - 8 to 10
+     - 611
+     - 436
+     - 8.29
+     - +0.835 / +0.102
 
-Layout R18 is trial V10. The copies by region (V1) are the change that
-counts. They took the tree
+Layout R19, the layout of release 1.4, is trial V17. The copies by region
+(V1) are the change that counts. They took the tree
 from 11 to 14 cells below the pin to 7 to 9, and its mean arrival from
 3.96 to 3.24 ns. On V0 the pipeline gate's 1,525 registers again needed
 four levels below the gate, and on V1 its seven copies need two or three.
@@ -822,24 +856,44 @@ buffered again.
 The copies cost setup margin that the plan didn't foresee. A path between
 registers of two copies of one gate shares the tree only above the copies,
 and sign-off read +0.416 ns on V1's layout with repair keeping 0.1 ns in
-hand (run Q1: the launch clock 3.35 ns, the capture clock 3.02 ns, the
+hand (run Y1: the launch clock 3.35 ns, the capture clock 3.02 ns, the
 common part 0.49 ns). Repair now keeps 0.6 ns in hand (V9). The logic's
-power rose from 10.90 mW on run Q1 to 11.35 mW on run Q2, whose netlist
+power rose from 10.90 mW on run Y1 to 11.35 mW on run Y2, whose netlist
 also gates the loop filter and the status unit.
 
 The registers of the loop filter and the status unit (D3 in the
-design review) load about twice in a symbol. On run Q1 they took 0.99 mW,
-0.30 mW of it in their leaves of the tree, so they are gated in R18 (V10),
-which gave a tree of 7.97 mW in run Q2. The builder had placed the root
+design review) load about twice in a symbol. On run Y1 they took 0.99 mW,
+0.30 mW of it in their leaves of the tree, so they are gated from V10 on,
+which gave a tree of 7.97 mW in run Y2. The builder had placed the root
 169 um above the pin on that netlist, and V11 moved it to the pin after
 the tree. The mean arrival fell by 0.05 ns, but the root's two branches
 changed unequally, and sign-off read the registers' arrivals spread over
-0.309 ns at the slow corner (run Q5), past the 0.30 ns that the release
+0.309 ns at the slow corner (run Y4), past the 0.30 ns that the release
 allows. V11 is not kept. The capture flops were gated too in V12, each with a gate enabled
 in the cycle after a read and the read gate hung beside it. That took the
-tree to 7.73 mW (run Q3), but the capture gates stand at the macros, at the
+tree to 7.73 mW (run Y3), but the capture gates stand at the macros, at the
 die's edges, and their branches set the tree's depth, with 3.71 ns of mean
 arrival at sign-off. V12 is not kept.
+
+Layout R18, trial V10, passed the whole sign-off (run W18), but its pin
+placer had put 135 of the 160 signal pins elsewhere than release 1.3,
+because the pins follow the placement of each new netlist. The flow now
+creates every signal pin with R17's shape and fixes it before placement
+(``flow/pin_positions.txt``), and the floorplan check holds every layout
+to it. On the placement that followed (V13) the builder's top wanders: the
+branch to the resampler's sixth stage gate runs from the centre 750 um east
+and back before it reaches the gate, and the registers saw the clock at
+3.55 ns at sign-off, their arrivals spread over 0.342 ns (run Y5). Evening
+out the tree (V14) undid its own round, since the spread grew to 0.353 ns,
+and a tighter skew bound or no skew on purpose (V15, V16) gave the same
+tree, because the builder holds the bound's reserve for routing. The
+spread came from three leaves about 0.3 ns ahead of the rest, which drive
+the NCO's phase registers and the capture flops of three SRAMs. A
+``clkbuf_4`` ahead of each leaf that is more than 0.22 ns early (V17,
+``flow/clock_trim.tcl``) took the spread to 0.285 ns (run Y6). The same
+netlist and settings thus gave a mean arrival of 3.25 ns with one
+placement and 3.56 ns with the other, and the builder's tree, not the
+gates, makes that difference.
 
 .. list-table:: Sign-off runs on trial layouts (``signoff run --only``)
    :header-rows: 1
@@ -858,34 +912,48 @@ arrival at sign-off. V12 is not kept.
      - 8.915
      - 107.79
      - +0.629 / +0.115
-   * - Q1
+   * - Y1
      - V1
      - 3.178
      - 0.231
      - 8.180
      - 78.16
      - +0.416 / +0.069
-   * - Q2
+   * - Y2
      - V10
      - 3.253
      - 0.276
      - 7.969
      - 77.72
      - +0.781 / +0.085
-   * - Q3
+   * - Y3
      - V12
      - 3.713
      - 0.289
      - 7.729
      - 78.16
      - +1.251 / +0.088
-   * - Q5
+   * - Y4
      - V11
      - 3.207
      - 0.309
      - 7.967
      - 78.24
      - +1.402 / +0.094
+   * - Y5
+     - V13
+     - 3.549
+     - 0.342
+     - 7.775
+     - 77.95
+     - +1.195 / +0.102
+   * - Y6
+     - V17 (R19)
+     - 3.563
+     - 0.285
+     - 7.783
+     - 77.94
+     - +0.883 / +0.099
 
 Repair after the tree
 ---------------------
@@ -1415,7 +1483,7 @@ layout, every chain's flops in shift order, into
 description.
 
 Release 1.3 built its base R16 from release 1.2's RTL, which the Makefile
-wrote out of commit 19864b8. From release 1.4 on, the base layout (R18) is
+wrote out of commit 19864b8. From release 1.4 on, the base layout (R19) is
 built from the RTL as it stands, and ``make eco`` stays for the next
 metal-only change of that base. ``make base-check`` compares the hash of the
 base DEF with ``runs/base_layout.sha256``, so that an ECO never starts from

@@ -9,23 +9,20 @@ This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-Release 1.3 (commit 8ccb655, layout R17) replaces release 1.2 (commit
-19864b8, layout R15). Word 3 of the symbol status packet gains bit 8,
-"rate clipped": it is 1 when that packet's solve applied a correction and
-the integrator's sum lay outside the rate's 24-bit range (*Tavira-TR
-interface*, section Status words). Bits 27:9 stay zero, so a reader that
-masks bit 8 sees release 1.2's words. R17 is a metal-only change of the new
-base layout R16, which carries a pool of spare cells for later changes
-(section Spare cells below). The ports, pins, clocks, modes, memories,
-outline, floorplan and power grid are those of release 1.2, and one scan
-chain holds one more flop. The insertion delay, the input hold and the
-power have moved a little, because R16 was placed and routed again.
+Release 1.4 (layout R19) replaces release 1.3 (commit 8ccb655, layout R17)
+with the same function at the ports. R19 is a new base layout, placed and
+routed afresh from the RTL as it stands, with a shallower clock tree and
+with each SRAM port clocked only in the cycles that select it (section
+Clocks). The ports, pins, clocks, modes, memories, outline, floorplan and
+power grid are those of release 1.3. The insertion delay, the input hold,
+the output delays, the power and the scan chains have moved, and the pool
+of spare cells holds 615 cells in 41 clusters.
 
-The figures below are those of layout R17. Sign-off figures come from the
-release run W17, the whole sign-off of R17 with the release bars from a
-clean checkout, and figures read from the views come from the views of
-R17, built with ``make handoff`` in the same checkout from W17's
-extraction. The run record *Release 1.3* gives the runs.
+The figures below are those of layout R19. Sign-off figures come from run
+W19, the whole sign-off of R19 with ``--record`` from a clean checkout, and
+figures read from the views come from the views of R19, built with ``make
+handoff`` in the same checkout from W19's extraction. The run record
+*Release 1.4* gives the runs.
 
 Views
 -----
@@ -127,7 +124,7 @@ to (3,072.80, 1,920.32) in the block's coordinates. It holds the monitor's
 edges. The block has no cell, wire, strap or pin in the corner on any
 layer, and neither the LEF nor the GDS has a shape there.
 
-.. list-table:: The corner in the views of R17
+.. list-table:: The corner in the views of R19
    :header-rows: 1
 
    * - View
@@ -147,7 +144,7 @@ layer, and neither the LEF nor the GDS has a shape there.
        below it on the east edge and 1,289.74 um west of it on the north
        edge.
    * - GDS
-     - all 51 layers, 532 cells flattened
+     - all 51 layers, 539 cells flattened
      - no shape in the corner. The boundary (235/4) is the L-shaped
        footprint of the block.
 
@@ -168,7 +165,7 @@ The check prints these figures on every run, in lines such as
    LEF: keep-out corner from (2902.8, 1750.32) to (3072.8, 1920.32), 170 um square with its halo
    PASS  LEF: no OBS or pin shape in the keep-out corner on any of its 8 layers (li1, met1, met2, met3, met4, met5, nwell, pwell)
    LEF: east-edge signal pins end at y 1405.37, 344.95 um below the corner
-   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 532 cells flattened
+   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 539 cells flattened
 
 so the table can be refreshed from the release run's output.
 
@@ -178,9 +175,9 @@ Ports
 Signal pins are 0.14 um wide on met2 at the north and south edges and
 0.30 um wide on met3 at the west and east edges, and each carries its
 antenna areas in the LEF. Positions are pin centres along the edge, from
-the LEF of R17, where they lie as in R15. The pin placer places the pins
-again on every layout, inside a region of its edge for each group, so take
-them from the LEF of any later layout.
+the LEF of R19, where they lie as in R15 and R17. From release 1.4 on, the
+flow fixes every signal pin at its place and shape of release 1.3, and the
+floorplan check holds every layout to them.
 
 .. list-table::
    :header-rows: 1
@@ -267,43 +264,50 @@ block in your own tree's balance.
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``core_clk``
-     - mean arrival at the registers (W17)
-     - 3.65
-     - 2.04
-     - 1.36
+     - mean arrival at the registers (W19)
+     - 3.56
+     - 2.00
+     - 1.34
    * - ``core_clk``
      - shortest to longest path in the Liberty view
-     - 3.14 to 4.68
-     - 1.75 to 2.65
-     - 1.17 to 1.79
+     - 3.13 to 4.91
+     - 1.76 to 2.75
+     - 1.18 to 1.85
    * - ``afe_clk``
-     - mean arrival at the registers (W17)
-     - 2.05
-     - 1.14
-     - 0.77
+     - mean arrival at the registers (W19)
+     - 1.79
+     - 1.00
+     - 0.67
    * - ``afe_clk``
      - shortest to longest path in the Liberty view
-     - 1.80 to 1.89
-     - 1.02 to 1.08
-     - 0.69 to 0.73
+     - 1.61 to 1.66
+     - 0.91 to 0.94
+     - 0.61 to 0.63
 
 The longest ``core_clk`` path ends at the SRAMs' read clocks, which are
 delayed on purpose behind their read-data capture flops. The port
-registers lie within 152 ps of the mean arrival for ``core_clk`` and 10 ps
-for ``afe_clk`` at ``ss_100C_1v60`` (W17). The ``core_clk`` figure is set
-by ``u_tone_pipeline.u_err_sram_0.read_data[28]``, whose clock arrives at
-3.50 ns against the mean of 3.65 ns. The clock-pin slew is at most 112 ps
-at ``tt_025C_1v80`` (W17).
+registers lie within 115 ps of the mean arrival for ``core_clk`` at
+``ss_100C_1v60`` (W19), and the clock-pin slew is at most 111 ps at
+``tt_025C_1v80``. In release 1.3 the ``core_clk`` registers saw the clock
+at 3.65, 2.04 and 1.36 ns.
 
 Because every output leaves a register, its delay includes the insertion
-delay. ``dm_valid`` appears 5.26 ns after the rising edge of ``core_clk``
-at ``ss_100C_1v60`` with 20 fF, 2.86 ns at ``tt_025C_1v80`` and 1.89 ns at
-``ff_n40C_1v95``. For the same reason an input must be held after the
+delay. ``dm_valid`` appears 5.53 ns after the rising edge of ``core_clk``
+at ``ss_100C_1v60`` with 20 fF, 3.00 ns at ``tt_025C_1v80`` and 1.97 ns at
+``ff_n40C_1v95`` (release 1.3: 5.26 ns at ``ss_100C_1v60``). For the same reason an input must be held after the
 edge. The hold constraints of the ``ff_n40C_1v95`` view on ``core_clk``
-inputs reach 0.86 to 1.15 ns over the view's input slews
-(``fft_tone_data[15]``), and 0.19 to 0.46 ns on ``afe_clk`` inputs
-(``afe_data[12]``), unless your tree gives the block's clock pin that much
-of the latency. In release 1.2 they reached 1.22 ns and 0.50 ns.
+inputs reach 1.02 to 1.13 ns over the view's input slews
+(``fft_tone_data[25]``), and 0.34 to 0.51 ns on ``afe_clk`` inputs
+(``afe_data[3]``), unless your tree gives the block's clock pin that much
+of the latency. In release 1.3 they reached 1.15 ns and 0.46 ns.
+
+Each SRAM port's clock passes through a clock gate that its select opens,
+so a port's clock pin toggles only in the cycles that use the port: on the
+workload, 13% to 34% of the cycles (run record *Clock gates on the
+workload*). In ``shift`` mode ``scan_en`` opens every gate, and the macros
+see the free clock with both ports deselected by ``scan_mode``. Nothing of
+this shows at the ports, but a test of the SRAMs through the block must
+select a port to clock it.
 
 Time the top with each corner's Liberty view in a session of its own, with
 setup at ``ss_100C_1v60`` and hold at ``ff_n40C_1v95``. With several corners
@@ -343,29 +347,31 @@ The static drop budget of 3% per rail is shared with the chip, because the
 drops add. The block may drop 1.5% from its met5 pins to its cells, and your
 grid may drop 1.5% from the chip's supply to those pins.
 
-.. list-table:: Power and static drop, run W17
+.. list-table:: Power and static drop, run W19
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload run at ``tt_025C_1v80``
-     - 107.8 mW, of which 74.7 mW in the macros and 8.9 mW in the clock
+     - 77.9 mW, of which 49.1 mW in the macros and 7.8 mW in the clock
        network
    * - Leakage
      - 0.13 mW
    * - Static drop from the met5 pins, ``VDD``
-     - 0.87% (15.7 mV) at ``u_tone_pipeline.u_err_sram_1``
+     - 0.61% (11.0 mV) at ``u_tone_pipeline.u_err_sram_1``
    * - Static drop from the met5 pins, ``VSS``
-     - 0.98% (17.6 mV) at ``u_tone_pipeline.u_err_sram_1``
+     - 0.68% (12.2 mV) at ``u_tone_pipeline.u_err_sram_1``
    * - Limit for the block
      - 1.5% per rail
 
-The macros' 74.7 mW is their Liberty power, 32.7 mW, almost all of it the
-energy that each clock pin takes at every edge, plus the 6 mW and 3 mW per
-macro that the specification gives, which sign-off adds on top (run record
-*Cells and power by unit, release 1.1*). If you take the specification's
-figures as each macro's whole power, the macros' current and the drop
-above are pessimistic.
+The macros' 49.1 mW is their Liberty power, 7.1 mW, the energy that each
+clock pin takes at the edges that its gate passes, plus the 6 mW and 3 mW
+per macro that the specification gives, which sign-off adds on top (run
+record *Cells and power by unit, release 1.1*). If you take the
+specification's figures as each macro's whole power, the macros' current
+and the drop above are pessimistic. The kit's Liberty charges a clock
+pin's energy whatever the select, so the 25.5 mW saved since release 1.3
+is the model's, and the macro's own circuit may save part of it already.
 
 Layers over the block
 ---------------------
@@ -395,7 +401,7 @@ clocks. In ``shift`` both clocks run at 20 MHz with ``scan_en`` and
 ``scan_mode`` high. Each chain shifts on the rising edge of its clock, and
 its output comes straight from its last flop.
 
-.. list-table:: Chains, layout R17
+.. list-table:: Chains, layout R19
    :header-rows: 1
 
    * - Chain
@@ -408,28 +414,22 @@ its output comes straight from its last flop.
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1 to 10
      - ``core_clk``
-     - 515 to 517
+     - 516, and 515 in chain 10
      - ``scan_in[1]`` to ``scan_in[10]``, ``scan_out[1]`` to
        ``scan_out[10]``
 
-The metal-only ECO of R17 stitches one spare scan flop, renamed
-``u_loop_filter.rate_clipped$_DFFE_PP0P_``, into chain 6 between
-``u_status_unit.delta[4]$_DFFE_PP_`` and
-``u_status_unit.delta[7]$_DFFE_PP_``. Chain 6 therefore holds 517 flops
-against 516 in the base layout R16, and the other chains are unchanged.
-The 91 spare scan flops that remain unused are tied low and belong to no
-chain.
+The 82 spare scan flops of R19 are tied low and belong to no chain.
 
 The hand-off carries every chain flop by flop in
 ``scan/tavira_tr_chains.txt``, traced from the netlist view. Take the
-chain order from this file, because the flow's own stitch report predates
-the ECO. A line ``chain N CLOCK LENGTH scan_in[N] scan_out[N]`` opens each
+chain order from this file, because a metal-only ECO can add flops that the
+flow's own stitch report does not know. A line ``chain N CLOCK LENGTH scan_in[N] scan_out[N]`` opens each
 chain, and its flops follow one a line in shift order, from the flop fed by
 ``scan_in[N]`` to the flop that drives ``scan_out[N]``. Instance names are
 those of the netlist view without the Verilog escape character, and lines
 that begin with ``#`` are comments. A flop that holds the complement of the
 bit shifted in would be marked ``inverted``, and a chain whose output is
-inverted would be marked ``inverting`` on its first line. No chain of R17
+inverted would be marked ``inverting`` on its first line. No chain of R19
 inverts.
 
 ``scan_mode`` bypasses both reset synchronizers, so the reset ports clear
@@ -468,7 +468,7 @@ port accepts a transfer while the logic behind it is in reset.
 Spare cells
 -----------
 
-The block carries 690 spare cells in 46 clusters of 15 over its logic
+The block carries 615 spare cells in 41 clusters of 15 over its logic
 (*Tavira-TR implementation*, section Spare cells), so that you can ask for
 a later change of function in metal alone. Each cluster holds two
 ``inv_2``, two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``,
@@ -477,16 +477,8 @@ scan flops ``sdfrtp_1`` and a tie cell. Every input is tied low by the
 cluster's tie cell, the outputs are open, and the flops' clocks are tied,
 so the pool draws leakage only. The table of every spare, with its master,
 place and cluster, is the run record *Spare cells*
-(``runs/spare_cells.rst``), written from the base layout's DEF by
-``scripts/spare_table.py``.
-
-Release 1.3 used five of them in cluster ``c28``, near the loop filter and
-the status unit: one ``a21oi_2``, two ``nand2_2``, one ``mux2_2`` and one
-``sdfrtp_1``, which became the register of the rate clipped flag. 685 are
-left: 92 ``inv_2``, 90 ``nand2_2``, 92 ``nor2_2``, 45 ``a21oi_2``, 46
-``o21ai_2``, 46 ``xor2_2``, 45 ``mux2_2``, 46 ``buf_4``, 46
-``dlygate4sd3_1``, 91 ``sdfrtp_1`` and the 46 tie cells, of which cluster
-``c28`` still holds ten.
+(``runs/spare_cells.rst``), written from R19's DEF by
+``scripts/spare_table.py``. R19 uses none of them.
 
 A metal-only change keeps every layer below ``mcon`` as it is. The project's
 ECO check compares those layers of the GDS and the placed components of

@@ -488,11 +488,91 @@ the keep-out.
      - 0
      - 45.8%
      - ``release_1_3.rst``
+   * - V0 to V17
+     - working trees from c4f2876 to 1912925
+     - clock tree trials of release 1.4: the tree and the global route of
+       one placement each, in layout variants of their own
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_4.rst``
+   * - Y1 to Y6
+     - working trees from c4f2876 to 1912925
+     - ``signoff run --only`` on the trial layouts V1, V10, V12, V11, V13
+       and V17: slack, clocks, electrical and power (IR on Y1 and Y4 too)
+     - 0 (+0.416 to +1.402)
+     - 0
+     - +0.069 to +0.102
+     - 
+     - not run
+     - 
+     - ``release_1_4.rst``
+   * - M7, M8
+     - 74fefb9
+     - mutants on the release 1.4 RTL, sign-off's draw with coverage and
+       ``--seed 2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_4.rst``
+   * - R18
+     - 040ac03
+     - base layout from the release 1.4 RTL, regional copies of the clock
+       gates; its pin placer moved 135 of the 160 signal pins
+     - 0 (+0.781)
+     - 0
+     - +0.085
+     - 
+     - 0
+     - 45.7%
+     - ``release_1_4.rst``
+   * - W18
+     - 040ac03
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R18 in a clean clone,
+       SIGNOFF PASS, 12 of 12 project steps
+     - 0 (+0.781)
+     - 0
+     - +0.085
+     - 
+     - 0
+     - 45.7%
+     - ``release_1_4.rst``
+   * - R19
+     - aae74da
+     - R18's flow with release 1.3's pins fixed and the early leaves of
+       the tree trimmed, to GDS
+     - 0 (+0.883)
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 46.0%
+     - ``release_1_4.rst``
+   * - W19
+     - aae74da
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R19 in a clean clone,
+       SIGNOFF PASS, 12 of 12 project steps, hand-off views and their bad
+       copies
+     - 0 (+0.883)
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 46.0%
+     - ``release_1_4.rst``
    * - CI
-     - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f
+     - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f,
+       040ac03, aae74da
      - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
        8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
-       10 passed; 10 passed; 12 passed; 12 passed; 12 passed
+       10 passed; 10 passed; 12 passed; 12 passed; 12 passed; 15 passed and
+       1 failed on the proofs' missing clock gate model; 16 passed
      - 
      - 
      - 
@@ -505,13 +585,20 @@ the keep-out.
 figures that later whole runs are compared with. Run W1 wrote it, run W2R
 renewed it from R6 with the checks that give those figures, run W4 wrote it
 again from R8, run W5 renewed it from R9, run W8 wrote it from R13,
-the layout of release 1.1, and run W11 from R15, the layout of release 1.2.
+the layout of release 1.1, run W11 from R15, the layout of release 1.2,
+run W14 from R16, run W18 from R18 and run W19 from R19, the layout of
+release 1.4. The messages of commits b111038 and 040ac03 call the short
+sign-off runs of release 1.4 Q1 to Q5; the records name them Y1 to Y4,
+since Q1 to Q15 name earlier runs.
 
 Runs Q1 to Q3 are short sign-off runs on R1, R3 and R4 with ``--only``,
-described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R15
+described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R19
 with its signal wires hidden: the macros, the logic cells, the decap, the
-met4 and met5 supply straps, the pins on each edge and the keep-out, with a
-legend drawn in.
+spare clusters, the met4 and met5 supply straps, the pins on each edge and
+the keep-out, with a legend drawn in. ``tavira_tr_clock.png`` shows R19's
+``core_clk`` tree by level over the floorplan. ``tavira_tr_base.png`` and
+``tavira_tr_eco.png`` show layout R16 with its clusters and the ECO of R17,
+as release 1.3 recorded them.
 
 Six merge commits on ``main`` (584e526, b810f07, de370b7, 223b9d6, 42e99c1
 and 96592d4) carry only the default message, which names the folder of

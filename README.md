@@ -9,66 +9,108 @@ updates, and closes a second-order loop back to the NCO. It is one flat
 level, `tavira_tr`, of about 39,000 cells and eight SRAM macros in sky130hd
 at an 80 MHz core clock, on a die of 3,072.80 x 1,920.32 um.
 
-![Routed layout R17 with its signal wires hidden](runs/tavira_tr_routed.png)
+![Routed layout R19 with its signal wires hidden](runs/tavira_tr_routed.png)
 
-*Layout R17, drawn by `make picture-routed` from the final DEF: the SRAM
-macros, logic cells and decap, the 46 clusters of spare cells, the met4 and
+*Layout R19, drawn by `make picture-routed` from the final DEF: the SRAM
+macros, logic cells and decap, the 41 clusters of spare cells, the met4 and
 met5 supply straps, the signal and supply pins on each edge, and the
-keep-out in the north-east corner.*
+keep-out in the north-east corner. `runs/tavira_tr_clock.png`, drawn by
+`make picture-clock`, shows its `core_clk` tree by level.*
 
-## Release 1.3
+## Release 1.4
 
-**Release 1.3** is commit 8ccb655, layouts R16 and R17. Release 1.2's
-layout carried no spare cells, so any change of function after tape-out
-would have needed every mask again. R16 is the new base: release 1.2's RTL
-and flow with a pool of 690 spare cells in 46 clusters of 15 over the logic
-(1.8% of its cells), tied low and left open, and locked through the flow
-(*Tavira-TR implementation*, section Spare cells). R17 is R16's metal-only
-ECO and the layout of release 1.3. It adds bit 8 of word 3 of the symbol
-status packet, "rate clipped", set when a solve applies a correction and
-the integrator's sum lies outside the rate's 24-bit range (*Tavira-TR
-specification*, section Loop filter, Rate clipped). Five spare cells of
-cluster `c28` build it: an AND-OR-invert, two NANDs, a mux and a scan flop,
-which takes its clock from a nearby `core_clk` leaf and joins chain 6
-(now 517 flops). No instance was added, removed, moved, resized or swapped:
-the project's ECO check finds every GDS layer below `mcon` of R17 equal to
-R16's and R16's components unchanged in R17, with 5 nets added and 11
-rewired.
+**Release 1.4** is layout R19. Its function is that of release 1.3, and the
+block bench passes its twelve cases unchanged on it. It is a power and
+clock-latency release on a new base layout, built from the RTL as it
+stands, with every signal pin where release 1.3 has it:
 
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit
-(run W17) built R16 and then R17 from the committed files and gave **SIGNOFF
-PASS** with the release bars on R17 (30 checks passed, 4 with nothing to
-judge), with every project check passing beside it (14 passed, 0 failed).
-The hand-off views of R17 were built and checked in the same clone.
-The clone's R16 DEF has the hash that `runs/base_layout.sha256` records,
-that of run W14, the whole sign-off of R16 with `--record` that wrote
-`runs/signoff.csv`. `runs/release_1_3.rst` is the release record, and
-`runs/spare_cells.rst` the table of every spare cell, used and free.
+* Each SRAM port's clock passes through a scan-capable clock gate enabled
+  by the port's select, so an idle port takes no clock edge, and the read
+  clock's delay chain behind each macro is quiet between reads (*Tavira-TR
+  design review*, rows D1 and D2).
+* The loop filter's and the status unit's held registers, which load
+  about twice in a symbol, stand behind a gate each (row D3).
+* Before the tree is built, every clock gate whose registers spread over
+  more than 500 um or number more than 250 is copied once for each group
+  of its registers, and every gate stands at its registers' centre. The
+  pipeline gate's 1,525 registers now hang below seven gates, the gate and
+  six copies. After the tree, each leaf more than 0.22 ns ahead of the
+  latest gets a buffer ahead of it.
+* Repair after the tree and on the global routes keeps 0.6 ns of setup
+  slack in hand, since paths between two copies of one gate share less of
+  the tree.
+* Every signal pin is created with R17's shape and fixed before placement
+  (row D4), and the floorplan check holds every layout to those pins.
 
-| Figure | R15 (release 1.2) | R16 (base, W14) | R17 (release 1.3, W17) |
-|---|---|---|---|
-| Cells after synthesis of the block's RTL | 38,930 | 38,930 | 38,546 |
-| Spare cells, used | none | 690, 0 | 690, 5 |
-| Utilization | 45.66% | 45.81% | 45.81% |
-| Setup slack at ss_100C_1v60 | +0.658 ns | +0.629 ns | +0.629 ns |
-| Hold slack at ff_n40C_1v95 | +0.103 ns | +0.115 ns | +0.115 ns |
-| Workload power (74.66 mW of it in the macros) | 108.13 mW | 107.78 mW | 107.79 mW |
-| Leakage | 0.1261 mW | 0.1261 mW | 0.1261 mW |
-| Static drop, worst rail | 0.98% | 0.98% | 0.98% |
-| Wire length | 2,398,715 um | 2,403,195 um | 2,403,716 um |
+The plan, the trials V0 to V17 and the short sign-off runs Y1 to Y6 that
+chose this layout are in *Tavira-TR implementation*, section Clock tree.
+Layout R18, the first base of this release, passed the whole sign-off
+(run W18) but had let the pin placer move 135 of the 160 signal pins, so
+it was not released. R19 carries the spare-cell pool (615 cells in 41
+clusters, `runs/spare_cells.rst`) and its DEF hash stands in
+`runs/base_layout.sha256`. The metal-only ECO stage (`make eco`) and its
+check stay for the next change of function; they were not run on R19,
+which needs no ECO.
 
-R17's synthesis count is that of the new RTL, which sign-off proves R17
-equal to; synthesis of the changed RTL came out 384 cells smaller, while
-the layout holds R16's cells. The ECO's worst endpoint, the flag's data
-input, has +0.902 ns of setup slack at the slow corner and +0.296 ns of
-hold at the fast one, so none of the pool's buffers or delay cells was
-needed for hold. The base layout stays buildable once the RTL has moved on:
-the Makefile writes release 1.2's RTL from commit 19864b8 into the build
-folder at every call and synthesizes the base from it (*Tavira-TR
-implementation*, section Metal-only ECO, gives the reason), so a checkout
-needs the project's history.
+Run W19, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+aae74da, built R19 and gave **SIGNOFF PASS**, passed every project step and
+wrote `runs/signoff.csv`. The whole sign-off with the release bars in a
+clean clone of the release commit is the step that follows this commit.
+`runs/release_1_4.rst` is the release record.
+
+| Figure | R17 (release 1.3, W17) | R19 (release 1.4, W19) |
+|---|---|---|
+| `core_clk` mean arrival at the registers, ss / tt / ff | 3.65 / 2.04 / 1.36 ns | 3.56 / 2.00 / 1.34 ns |
+| `afe_clk` mean arrival, ss | 2.05 ns | 1.79 ns |
+| Skew of `core_clk`, ss (spread of the registers' arrivals) | 0.237 ns | 0.285 ns |
+| Port registers from the mean arrival | 0.152 ns | 0.115 ns |
+| Clock-pin slew at tt | 112 ps | 111 ps |
+| Registers below the pin (flow estimate) | 9 to 11 cells | 8 to 10 cells |
+| Clock buffers and gates, hold buffers | 670 and 54, 409 | 611 and 95, 436 |
+| Hold that a `core_clk` input needs, ff view | 1.15 ns | 1.13 ns |
+| `dm_valid` clock-to-output at 20 fF, ss | 5.26 ns | 5.53 ns |
+| Setup slack at ss_100C_1v60 | +0.629 ns | +0.883 ns |
+| Hold slack at ff_n40C_1v95 | +0.115 ns | +0.099 ns |
+| Workload power | 107.79 mW | 77.94 mW |
+| of it in the macros (Liberty, and the specification's 42 mW) | 74.66 mW (32.66 + 42) | 49.13 mW (7.13 + 42) |
+| of it in the clock tree | 8.915 mW | 7.78 mW |
+| of it in the logic besides the tree | 24.21 mW | 21.03 mW |
+| Leakage | 0.1261 mW | 0.1261 mW |
+| Cells after synthesis | 38,546 | 38,708 |
+| Utilization, wire | 45.81%, 2,403,716 um | 45.96%, 2,436,135 um |
+| Static drop, worst rail | 0.98% | 0.68% |
+
+**Goals of this release, against R17.** Met: workload power at most
+92 mW (77.94 mW), setup at ss of at least +0.629 ns (+0.883 ns), hold at
+least 0 in both modes, skew at most 0.30 ns (0.285 ns), the port registers
+within 0.5 ns of the mean, shift, port budgets, drop, RC correlation, DRC,
+LVS and antennas, the outline, macros, pins, grid and keep-out of release
+1.3, and the cell ceiling. Missed, each after three different attempts,
+and listed in `signoff/pending` as the project's own rows:
+
+* the mean `core_clk` arrival of at most 2.8 ns at ss: 3.56 ns. The tree
+  builder joins the top of the tree in twos and starts every gated net
+  with a buffer of its own, so each register sits 8 to 10 cells below the
+  pin at 0.3 to 0.55 ns a cell. The same settings gave 3.25 ns on R18,
+  whose placement followed its own pins: the builder's tree varies by
+  0.3 ns from one placement to the next;
+* the clock tree power of at most 7.5 mW: 7.78 mW. Gating the read-data
+  capture flops gave 7.73 mW on a trial layout but deepened the tree to
+  3.71 ns, so it was not kept;
+* the hold that a `core_clk` input needs in the ff view, at most 0.9 ns:
+  1.13 ns. It follows the clock's arrival at the input registers, 1.34 ns
+  at that corner.
 
 ## Earlier releases
+
+**Release 1.3** is commit 8ccb655, layouts R16 and R17. R16 rebuilt
+release 1.2's RTL with a pool of 690 spare cells, and R17, its metal-only
+ECO from five of them, added bit 8 of word 3 of the status packet, "rate
+clipped" (*Tavira-TR specification*, section Loop filter, Rate clipped).
+You rebuild it with `git checkout 8ccb655` and `make signoff`, which needs
+the project's history, since that commit's Makefile writes release 1.2's
+RTL from commit 19864b8 to build R16. Its release run W17 is recorded in
+`runs/release_1_3.rst`.
 
 **Release 1.2** is commit 19864b8, layout R15. It rebuilt the slope
 estimator for its duty with its function unchanged at its ports: the
@@ -92,59 +134,66 @@ resampler in place of four. You rebuild it with `git checkout 5c7f763` and
 it with `git checkout 30bf9e7` and `make signoff`, and its release run W6 is
 recorded in `runs/release.rst`.
 
-**Closed:** the spare-cell pool of the base layout R16 with its whole
-sign-off and record (run W14), the rate clipped flag in the specification,
-model, cases and RTL with its scenarios failing on release 1.2 and passing
-now, the metal-only ECO R17 with the project's ECO check and its bad
-layouts, the whole sign-off with the release bars on R17 and every project
-check (run W17), and the hand-off views of R17 with their check. **Open:**
-the two cell targets of the estimator, which stand in `signoff/pending` as
-the project's own rows, outside sign-off's checks. The clock tree's depth
-and power (3.65 ns at the slow corner on R16 and R17, 8.9 mW) were left to
-the next release. The known limitations are listed below.
+**Closed:** the macro port clock gates and the gates of the loop filter and
+the status unit, with the wrapper bench, the macro select check and their
+bad copies; the regional copies of the clock gates and the trim of early
+leaves; the pins of release 1.3 held in every layout, with their check; the
+new base layout R19 with its spare pool, whose whole sign-off with
+`--record` passed (run W19); the hand-off views of R19 with their check (in
+W19's clone). **Open:** the mean `core_clk` arrival (3.56 ns against the
+goal of 2.8 ns), the clock tree's power (7.78 mW against 7.5 mW), the hold
+that the inputs need at the fast corner (1.13 ns against 0.9 ns), and the
+two cell targets of the estimator, which stand in `signoff/pending` as the
+project's own rows, outside sign-off's checks. The known limitations are
+listed below.
 
-| Target | Limit | Measured (R17, release run W17) |
+| Target | Limit | Measured (R19, run W19) |
 |---|---|---|
-| Core clock, setup at ss_100C_1v60, extracted, 5% derates | 12.5 ns | +0.629 ns slack (release 1.2: +0.658 ns) |
-| Hold at ff_n40C_1v95, both modes | 0 ns | +0.115 ns slack |
-| Scan shift mode (20 MHz), setup | 50 ns | +7.68 ns slack |
+| Core clock, setup at ss_100C_1v60, extracted, 5% derates | 12.5 ns | +0.883 ns slack (release 1.3: +0.629 ns) |
+| Hold at ff_n40C_1v95, both modes | 0 ns | +0.099 ns slack |
+| Scan shift mode (20 MHz), setup | 50 ns | +5.24 ns slack |
 | Port budgets (AFE 26 ns, FFT 5 ns, demapper 6.25 ns, scan 5 ns; 10 ns in shift), `buf_4` drivers, 20 fF loads | met in every mode and corner | slack and electrical checks pass |
 | Input FIFO pointers and asynchronous resets | 12.5 ns | constrained check passes |
-| Static IR drop per rail, from the met5 pins | 1.5% (the block's share of 3%) | 0.87% VDD, 0.98% VSS (17.6 mV) |
+| Static IR drop per rail, from the met5 pins | 1.5% (the block's share of 3%) | 0.61% VDD, 0.68% VSS (12.2 mV) |
 | DRC, LVS, antennas, router | clean | 0 markers, clean, clean, 0 |
 | Signal layers | met1 to met4, met5 for supply | routing check passes |
-| Port registers from mean clock arrival | 500 ps | 152 ps |
-| Clock-pin slew at tt_025C_1v80 | 150 ps | 112 ps |
-| SRAM read-data capture clock no later than `clk1`, with derates | 0 ns | 0.59 ns early (slow), 0.24 ns early (fast) |
-| RC correlation, 500 worst endpoints | 0.5 ns worst, 0.125 ns median | 0.162 ns, 0.029 ns (the ECO's four endpoints left out) |
+| Port registers from mean clock arrival | 500 ps | 115 ps |
+| Clock-pin slew at tt_025C_1v80 | 150 ps | 111 ps |
+| SRAM read-data capture clock no later than `clk1`, with derates | 0 ns | 0.98 ns early (slow), 0.35 ns early (fast) |
+| RC correlation, 500 worst endpoints | 0.5 ns worst, 0.125 ns median | 0.154 ns, 0.031 ns |
 | Stage margins (1.0, 0.5, 0.3, 0.2 ns) | routed WNS above each stage's less its margin | pass at every stage |
 | Symbol time, 2,048 tones (`symbol_cycles`) | 2,100 cycles | 2,056 |
 | Resampler throughput (`resample_cycles`) | 4,140 cycles | 4,096 |
 | Tone in to equalized tone out | 9 cycles | 8 (bench assertion) |
 | Last tone to new delay in effect | 36 cycles | 35 (bench assertion on ready; release 1.1: 33) |
 | Outline, fixed at RTL freeze | 5,900,760 um2, 1.6:1, 45% starting utilization | 3,072.80 x 1,920.32 um (5,900,759 um2) |
-| Scan chains | 700 flops, domains apart | 11 chains: 273 `afe_clk` flops, ten of 515 to 517 `core_clk` flops |
-| Mutants, coverage | 85% and 70%; 90% | 96.7% and 100%; 96.5% of lines, 93.0% of branches |
-| Cells | 74,000 ceiling | 38,546 after synthesis of the release 1.3 RTL (release 1.2: 38,930), 38,018 logic cells; the layout holds R16's cells and 690 spares |
-| Workload power, logic without the macros | below release 1.1's 34.49 mW | 33.13 mW (107.79 less 74.66 mW of macros; release 1.2: 33.47 mW, run B2) |
+| Scan chains | 700 flops, domains apart | 11 chains: 273 `afe_clk` flops, ten of 515 or 516 `core_clk` flops |
+| Mutants, coverage | 85% and 70%; 90% | 90.0% and 95.0% (run M7; `--seed 2`: 100% and 95.0%); 96.5% of lines, 93.0% of branches |
+| Cells | 74,000 ceiling | 38,708 after synthesis (release 1.3: 38,546), 38,178 logic cells, and 615 spares in the layout |
+| Workload power, logic without the macros | below release 1.1's 34.49 mW | 28.81 mW (77.94 less 49.13 mW of macros; release 1.3: 33.13 mW) |
 
 ## Known limitations
 
-* Every figure through an SRAM macro, the power (107.8 mW on the workload
-  run, 74.7 mW of it in the macros) and the static drop are estimates: the
+* Every figure through an SRAM macro, the power (77.9 mW on the workload
+  run, 49.1 mW of it in the macros) and the static drop are estimates: the
   SRAMs have typical-only Liberty views, which sign-off derates by 10%.
-  The macros' 74.7 mW is Liberty's 32.7 mW, almost all of it the clock
-  pins' energy of every edge, plus the specification's 6 mW and 3 mW per
-  macro, which sign-off adds on top (run B1). If the specification's
+  The macros' 49.1 mW is Liberty's 7.1 mW, the clock pins' energy of the
+  edges that the port gates pass, plus the specification's 6 mW and 3 mW
+  per macro, which sign-off adds on top (run B1). If the specification's
   figures are each macro's whole power, the macros are counted twice, and
-  the power and the static drop are pessimistic by up to 32.7 mW of
-  macro current.
+  the power and the static drop are pessimistic by up to 7.1 mW of macro
+  current.
+* The macro port gates' saving, 25.5 mW on the workload, is the SRAM
+  model's. The kit's Liberty charges the clock pins' energy on every edge
+  whatever the select, and the macro's own circuit may already gate its
+  clock inside when deselected, so the saving in silicon can be smaller
+  (*Tavira-TR design review*, row D1).
 * The slope estimator takes 14,660 cells against the target of 10,000 and
   the plan's 5,500, and its once-a-symbol solve 4,551 against 1,500, both
   listed in `signoff/pending`. Its per-tone parts alone take 10,109 cells at one
   tone a cycle and the specification's widths, and the solve's latency
   sets its multiplier (*Tavira-TR specification*, section Estimator size).
-  The block comes to 38,546 cells against the 37,000 estimate, plus 690
+  The block comes to 38,708 cells against the 37,000 estimate, plus 615
   spare cells in the layout.
 * The workload's symbols are about 2,090 cycles apart, so the estimator's
   power saving on a line with symbols of 20,000 cycles, where its per-tone
@@ -159,26 +208,31 @@ the next release. The known limitations are listed below.
   at 3fs/8, and above 0.3 fs no six-tap cubic design keeps the lower band's
   figures (*Tavira-TR specification*, section Farrow resampler). The
   model's line test measures tones up to fs/8 only.
-* The clock reaches the `core_clk` registers 3.65 ns after the pin at
-  ss_100C_1v60 on R16 and R17 (1.36 ns at ff_n40C_1v95), against 3.74 ns
-  on R15, and the tree takes 8.9 mW. Only the tree builder's settings of
-  release 1.1 were tried, and the tree was not tuned in release 1.3.
+* The clock reaches the `core_clk` registers 3.56 ns after the pin at
+  ss_100C_1v60 on R19 (1.34 ns at ff_n40C_1v95), against the goal of
+  2.8 ns, and the tree takes 7.78 mW against 7.5 mW (`signoff/pending`).
   Inputs need hold at the pin at the fast corner unless the chip's tree
   gives the block's clock pin that latency (*Tavira-TR integration*,
   section Clocks).
+* The tree trials' power figures are estimates of the flow's timer with
+  each gate at its duty on run W17's workload, and gates that R17 lacks at
+  the clock's full rate, so they read high for trials V10 to V12.
 * The decap's effect on the droop within a cycle rests on a charge estimate
   (5.5 nF); sign-off analyses static drop only.
-* Sign-off's own mutant draw on the release 1.3 RTL (run M5) leaves one
-  survivor of 30, on the delta's overflow mask, which the block bench does
-  not catch; the estimator's unit bench catches it (`make
-  estimator-bench-fault`). The draw with `--seed 2` (run M6) leaves one,
-  on the status unit's low-weight flag, which `make mutant-proof` proves
-  can't be seen at the ports, on the RTL in functional mode, with the cuts
-  and conditions that `tests/README.rst` lists. In M6 sign-off set the
-  NCO's mutant 93, a survivor of release 1.2's draw, aside without a proof,
-  for a reason that was not found. Scan mode and the netlist are not
-  covered by the project's proofs. Neither draw put a mutant in the rate
-  clipped logic; of nine changes made to it by hand, the cases catch eight.
+* Sign-off's own mutant draw on the release 1.4 RTL (run M7) leaves four
+  survivors of 50: the delta's overflow mask, which the estimator's unit
+  bench catches (`make estimator-bench-fault`); two read ports selected in
+  every cycle and one read gate always open, which the wrapper bench
+  catches (`make macro-gate-bench-fault`); and coefficient reads for a tone
+  that has not issued, which the macro select check catches (`make
+  select-check-fault`). The draw with `--seed 2` (run M8) leaves one, a
+  read port selected in every cycle, caught by the wrapper bench too. None
+  of these changes an output of the block, so the block bench can't see
+  them. The status unit's survivor of earlier draws is now caught by the
+  cases, and the NCO's is proved unseen by `make mutant-proof`, on the RTL
+  in functional mode, with the cuts and conditions that `tests/README.rst`
+  lists. Scan mode and the netlist are not covered by the project's
+  proofs.
 * The core reset's clear of the rate clipped flag can't be seen at the
   ports, because every status packet carries the flag of its own solve, so
   no case covers it and an RTL without it passes them all (*Tavira-TR
@@ -189,14 +243,13 @@ the next release. The known limitations are listed below.
   equivalence checks prove the result. The ECO check compares the GDS
   layers below `mcon` and the DEF's components, but not the DEF's pins,
   blockages or rows, nor the GDS against the DEF.
-* The base layout is built from release 1.2's RTL at commit 19864b8, so a
-  checkout without the project's history can't build R16 or R17.
-* The spare clusters lie within 181 um of 99% of the logic cells, but the
-  SRAM read-data capture flops and repair buffers beside the macros lie up
-  to 880 um from the nearest cluster.
+* On R16 the spare clusters lay within 181 um of 99% of the logic cells,
+  but the SRAM read-data capture flops and repair buffers beside the
+  macros lay up to 880 um from the nearest cluster. R19 has 41 clusters in
+  place of 46, and their distances were not measured again.
 * The RC table was fitted on trial layout R7 and is held on R15, where a
   refit moved its factors by 0.9 to 1.1%, inside the 2% for which it is
-  kept. It was not refitted on R16 or R17.
+  kept. It was not refitted on R16, R17, R18 or R19.
 * The six merge commits of release 1.0's history keep their default
   messages, which name the folder of a side branch. New messages would give
   every later commit new names, release 1.0's 30bf9e7 and later releases'
@@ -213,15 +266,18 @@ judges every target above. How each tool serves each step is given in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the sign-off checks of design, bench, coverage and mutants, the estimator's unit bench with its changed copies, the flow through placement with its checks, the equivalence proof of the placed netlist, the early sign-off, scan shift, four-state reset, the proofs of the surviving mutants, the rate clipped scenarios one at a time, and the ECO check on its bad copies of a small layout |
+| `make ci` | the test command: model tests, the sign-off checks of design, bench, coverage and mutants, the estimator's unit bench with its changed copies, the flow through placement with its checks, the equivalence proof of the placed netlist, the early sign-off, scan shift, four-state reset, the proofs of the surviving mutants, the rate clipped scenarios one at a time, the ECO check on its bad copies of a small layout, the wrapper bench and the macro select check with their bad copies |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/flow/` |
 | `make cts`, `make route`, `make final` | clock tree, routing with decap, fill, the final DEF and the GDS |
-| `make eco` | the metal-only ECO of the base layout R16: the new RTL's synthesis, the plan, the rewiring of spare cells with incremental routing, and R17's DEF, netlist and GDS in `build/eco/` |
-| `make signoff` | both layouts to GDS, the project's own checks and the whole sign-off of R17 (`LAYOUT=base` signs off R16) |
-| `make base-check`, `make eco-check`, `make eco-check-fault` | R16's DEF against its recorded hash; the layers below `mcon` and the components of R17 against R16; the ECO check on copies with a cell moved, a cell swapped and an li1 shape changed |
+| `make eco` | a metal-only ECO of the base layout: the new RTL's synthesis, the plan, the rewiring of spare cells with incremental routing, and the ECO layout's DEF, netlist and GDS in `build/eco/` (not run on R19, whose RTL is the current one) |
+| `make signoff` | the base layout R19 to GDS, the project's own checks and the whole sign-off (`LAYOUT=eco` signs off an ECO layout, with the ECO checks) |
+| `make base-check`, `make eco-check`, `make eco-check-fault` | the base DEF against its recorded hash; the layers below `mcon` and the components of an ECO layout against the base; the ECO check on copies with a cell moved, a cell swapped and an li1 shape changed |
 | `make spare-table`, `make picture-eco`, `make eco-paths` | the table of spare cells in `runs/`, the close-up picture of the ECO, and the setup and hold of its endpoints |
+| `make clock-trial TRIAL=NAME TRIAL_SETTINGS=...`, `make clock-tree-report`, `make picture-clock` | a tree trial on the placed design in a layout variant of its own, with the tree report after the tree and the global route; the tree report of the final layout; the picture of its tree by level in `runs/` |
+| `make macro-gate-bench`, `make macro-gate-bench-fault` | the SRAM wrappers' clock gates against a model of the memory on three seeds, and the same bench on bad copies of the wrappers, each of which must fail |
+| `make select-check`, `make select-check-fault` | the twelve cases with a checker that every macro read select comes with an issued tone, and the backpressure case on the RTL of sign-off's mutant 95, which must fail |
 | `make clip-cases`, `make clip-cases-release`, `make cases-bench` | each rate clipped scenario alone through the block testbench, the same on release 1.2's RTL where each must fail, and the twelve cases in the simulator |
-| `make handoff`, `make handoff-fault` | the views for chip integration with their check, and the check on five bad views |
+| `make handoff`, `make handoff-fault` | the views for chip integration with their check, and the check on six bad views |
 | `make rc-fit`, `make rc-correlation`, `make stage-margins`, `make worst-paths` | the RC table's fit, its checks and the worst setup paths on the sign-off extraction |
 | `make timing`, `make picture`, `make picture-routed` | placed timing report, layout pictures |
 | `make estimator-bench`, `make estimator-bench-fault` | the slope estimator beside release 1.1's on random and directed streams, every solve compared (about 25 s), and the same bench on five changed copies, each of which must fail it |
