@@ -9,7 +9,7 @@ This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-Release 1.4 (layout R19) replaces release 1.3 (commit 8ccb655, layout R17)
+Release 1.4 (commit 897a323, layout R19) replaces release 1.3 (commit 8ccb655, layout R17)
 with the same function at the ports. R19 is a new base layout, placed and
 routed afresh from the RTL as it stands, with a shallower clock tree and
 with each SRAM port clocked only in the cycles that select it (section
@@ -19,7 +19,8 @@ the output delays, the power and the scan chains have moved, and the pool
 of spare cells holds 615 cells in 41 clusters.
 
 The figures below are those of layout R19. Sign-off figures come from run
-W19, the whole sign-off of R19 with ``--record`` from a clean checkout, and
+W19, the whole sign-off of R19 with ``--record`` from a clean checkout,
+whose figures the release run W20 gave again to the last digit, and
 figures read from the views come from the views of R19, built with ``make
 handoff`` in the same checkout from W19's extraction. The run record
 *Release 1.4* gives the runs.

@@ -566,13 +566,27 @@ the keep-out.
      - 0
      - 46.0%
      - ``release_1_4.rst``
+   * - W20
+     - 897a323
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.4, R19 built at its recorded hash, SIGNOFF PASS with the
+       release bars, 12 of 12 project steps, hand-off views and their bad
+       copies
+     - 0 (+0.883)
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 46.0%
+     - ``release_1_4.rst``
    * - CI
      - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f,
-       040ac03, aae74da
+       040ac03, aae74da, 897a323
      - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
        8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
        10 passed; 10 passed; 12 passed; 12 passed; 12 passed; 15 passed and
-       1 failed on the proofs' missing clock gate model; 16 passed
+       1 failed on the proofs' missing clock gate model; 16 passed; 16
+       passed
      - 
      - 
      - 

@@ -246,6 +246,30 @@ their enables are listed with their duty on W19's workload in
 the edges, the estimator's per-tone gates 49.6%, the macro ports 12.9% to
 33.9%, and the loop filter's and the status unit's 0.1%.
 
+Release run
+-----------
+
+Release 1.4 is commit 897a323, whose flow and RTL are aae74da's and whose
+records are W19's. Run W20 is ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of 897a323 with an empty home folder, 8 threads and the locked
+files without a pending list. It built R19 from the committed files, with
+its DEF at the recorded hash (``make base-check``), and gave **SIGNOFF
+PASS** with the release bars, in 51 min 51 s:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2751 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tavira_tr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   12 passed, 0 failed
+
+Its report has ``"release": true``, and every figure in it equals W19's.
+In the same clone ``make handoff`` gave 0 failed and ``make handoff-fault``
+failed on each of its six bad views. CI (``.ci/run``, clean clone, empty
+home folder) passed 16 of 16 steps on aae74da in 10 min 54 s and on
+897a323 in 10 min 38 s.
+
 Worst paths
 -----------
 

@@ -19,7 +19,8 @@ keep-out in the north-east corner. `runs/tavira_tr_clock.png`, drawn by
 
 ## Release 1.4
 
-**Release 1.4** is layout R19. Its function is that of release 1.3, and the
+**Release 1.4** is commit 897a323, layout R19. Its function is that of
+release 1.3, and the
 block bench passes its twelve cases unchanged on it. It is a power and
 clock-latency release on a new base layout, built from the RTL as it
 stands, with every signal pin where release 1.3 has it:
@@ -54,9 +55,15 @@ which needs no ECO.
 
 Run W19, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
 aae74da, built R19 and gave **SIGNOFF PASS**, passed every project step and
-wrote `runs/signoff.csv`. The whole sign-off with the release bars in a
-clean clone of the release commit is the step that follows this commit.
-`runs/release_1_4.rst` is the release record.
+wrote `runs/signoff.csv`. Run W20, `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of 897a323 with 8 threads and an empty home folder, built
+R19 from the committed files, its DEF at the recorded hash, and gave
+**SIGNOFF PASS** with the release bars (30 checks passed, 4 with nothing to
+judge, the lock check and the record's 17 items among the passed), with
+every project step passing (12 of 12), in 51 min 51 s. Every figure of its
+report equals W19's. In the same clone `make handoff` gave 0 failed, and
+`make handoff-fault` failed on all six bad views. `runs/release_1_4.rst` is
+the release record. The figures below are W19's.
 
 | Figure | R17 (release 1.3, W17) | R19 (release 1.4, W19) |
 |---|---|---|
@@ -103,6 +110,8 @@ and listed in `signoff/pending` as the project's own rows:
 
 ## Earlier releases
 
+You rebuild release 1.4 with `git checkout 897a323` and `make signoff`.
+
 **Release 1.3** is commit 8ccb655, layouts R16 and R17. R16 rebuilt
 release 1.2's RTL with a pool of 690 spare cells, and R17, its metal-only
 ECO from five of them, added bit 8 of word 3 of the status packet, "rate
@@ -138,9 +147,9 @@ recorded in `runs/release.rst`.
 the status unit, with the wrapper bench, the macro select check and their
 bad copies; the regional copies of the clock gates and the trim of early
 leaves; the pins of release 1.3 held in every layout, with their check; the
-new base layout R19 with its spare pool, whose whole sign-off with
-`--record` passed (run W19); the hand-off views of R19 with their check (in
-W19's clone). **Open:** the mean `core_clk` arrival (3.56 ns against the
+new base layout R19 with its spare pool, whose whole sign-off passed with
+`--record` (run W19) and with the release bars (run W20); the hand-off
+views of R19 with their check and bad views. **Open:** the mean `core_clk` arrival (3.56 ns against the
 goal of 2.8 ns), the clock tree's power (7.78 mW against 7.5 mW), the hold
 that the inputs need at the fast corner (1.13 ns against 0.9 ns), and the
 two cell targets of the estimator, which stand in `signoff/pending` as the
