@@ -955,6 +955,187 @@ gates, makes that difference.
      - 77.94
      - +0.883 / +0.099
 
+Speed grade
+-----------
+
+Release 1.5 adds a 90 MHz speed grade, ``tavira_tr_90``, beside the 80 MHz
+grade, ``tavira_tr``: the same function, ports, outline, macros and pins,
+with ``core_clk`` at 11.111 ns and the core port budgets at the same shares
+of the period (*Tavira-TR specification*, section Speed grades). One
+layout, R20, is to serve both, so it is built at 11.111 ns and judged at
+both periods. This part is the plan. The trials and the chosen layout
+follow under *Trials of release 1.5*.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` take the core period
+from ``CORE_PERIOD`` and stop with an error where it is not set. Every core
+budget is a share of it: 40% on the FFT link and the core scan ports, 50%
+on the demapper link, and the whole period on the reset and crossing
+bounds. Chain 0's scan ports count from ``afe_clk``, and take 40% of its
+period. Each sign-off configuration gives the period as a variable of each
+mode, and the build gives 11.111 ns (``CORE_PERIOD`` in the ``Makefile``).
+The constraints hold no multicycle path, so no exception counts in cycles;
+the bounds on the crossings shrink with the period, as the specification's
+"one core period" asks.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Layout R19 (release 1.4) has +0.883 ns of setup at 12.5 ns (run W19). The
+same database with W19's extraction, timed at 11.111 ns
+(``tests/worst_paths.tcl`` on the slow corner), misses by 0.506 ns. Its ten
+worst paths end in the tone pipeline's derotation and equalizer products
+(``u_derotate.product_im_re``, ``u_equalize.product_re_re``; -0.506 to
+-0.186 ns), the estimator's solve product (``u_slope_estimator.product``;
+-0.283 to -0.179 ns) and the enable of a coefficient macro's read gate
+(-0.196 ns). Their capture clock arrives 0.31 to 0.42 ns before their
+launch clock, of which the derates on the clock paths apart take 0.11 to
+0.30 ns; the rest is the tree's own skew. The library setup time of the
+scan flops at the slow corner is 0.44 to 0.48 ns.
+
+Trial T0 is the current RTL and flow with ``CORE_PERIOD`` at 11.111 ns,
+from synthesis through the tree to the global route: synthesis builds for
+11.111 ns, and repair keeps 0.6 ns of setup in hand at that period. Its
+twenty worst paths at global route (``make trial-paths TRIAL=base``):
+
+.. list-table:: Classes of the worst setup paths of trial T0 at global route (slow corner, 11.111 ns)
+   :header-rows: 1
+
+   * - Class
+     - Paths in the worst 20
+     - Slack (ns)
+     - Cells / logic cells
+     - Wire (ns)
+     - Launch / capture clock (ns)
+     - Common point
+     - Derate apart (ns)
+   * - Derotation products (``u_tone_pipeline.u_derotate.product_*``)
+     - 2
+     - +1.091, +1.309
+     - 28 to 31 / 20 to 24
+     - 0.02
+     - 3.70 to 3.74 / 3.35
+     - ``clkbuf_0_core_clk``, the root (0.52 ns)
+     - 0.30
+   * - LMS update products (``u_tone_pipeline.u_update.product_*``, ``square_*``)
+     - 8
+     - +1.168 to +1.313
+     - 25 to 33 / 17 to 22
+     - 0.01 to 0.04
+     - 3.69 / 3.35
+     - ``clkbuf_2_3_0_core_clk`` (1.30 ns)
+     - 0.19 to 0.23
+   * - Estimator solve product (``u_slope_estimator.product``)
+     - 6
+     - +1.225 to +1.300
+     - 44 / 31
+     - 0.04
+     - 3.74 / 3.41
+     - ``clkbuf_4_0_0_core_clk`` (1.99 ns)
+     - 0.17
+   * - Estimator accumulation and CORDIC (``product_rr``, ``u_cordic``)
+     - 3
+     - +1.304
+     - 33 / 27 to 29
+     - 0.02
+     - 3.59 to 3.71 / 3.34 to 3.36
+     - ``clkbuf_4_8_0_core_clk``, ``clkbuf_6_23__f_core_clk``
+     - 0.12 to 0.18
+   * - Resampler tap products (``u_resampler.u_branch_*.g_tap[*].product``)
+     - 2
+     - +1.258, +1.299
+     - 31 to 35 / 25 to 31
+     - 0.01
+     - 3.70 / 3.37
+     - ``clkbuf_leaf_0_core_clk``, one leaf (2.58 ns)
+     - 0.11
+
+The data paths are chains of full adders and their carry logic, with
+0.01 to 0.05 ns of wire in each: logic depth, not distance, sets them. Where
+launch and capture share only the root, as on the derotation products whose
+two ends hang below different regional copies of the pipeline gate, the
+derates take 0.30 ns; below one leaf they take 0.11 ns. T0 has 41,140 cells
+after synthesis (R19: 38,708), 46.4% utilization at global route, 285 hold
+buffers and a tree 9 to 12 cells deep with a mean arrival of 3.69 ns at
+the slow corner. ``signoff run --only slack,clocks,sdc`` on T0 routed read
++1.086 ns of setup and +0.089 ns of hold at 11.111 ns, 0.248 ns of skew,
+and ``--only power`` 80.12 mW at 90 MHz: the current RTL closes the grade
+without a change of architecture.
+
+Budgets
+~~~~~~~
+
+At 11.111 ns a register-to-register path has 11.111 ns less 0.4 ns of
+uncertainty, less the capture flop's setup time (0.45 ns at the slow
+corner), less what the capture clock comes early (0.1 to 0.4 ns), so 9.9 to
+10.2 ns from the launch clock pin to the data pin, clock-to-output
+included. Each class is to keep at least 0.3 ns at global route, and at
+least 0.2 ns after extraction, where sign-off and the global route agreed
+within 5 ps on T0 and within 50 ps on R19:
+
+.. list-table:: Budget of each class at 11.111 ns (slow corner)
+   :header-rows: 1
+
+   * - Class
+     - Data path allowed (ns)
+     - Data path on T0 (ns)
+     - Needs
+   * - Derotation and equalizer products
+     - 9.9 (the clock apart below the root)
+     - 8.9
+     - nothing; a path under one regional copy would have 0.2 ns more
+   * - LMS update products
+     - 10.0
+     - 8.9
+     - nothing
+   * - Estimator solve product
+     - 10.0
+     - 8.9
+     - nothing
+   * - Resampler taps and Horner stage
+     - 10.2 (one leaf)
+     - 8.9
+     - nothing
+   * - Demapper and FFT link ports
+     - 50% or 60% of the period, from the registers' mean arrival
+     - within 0.7 ns of the limit on netlists built for 12.5 ns
+     - the input's logic to the link's registers kept short
+
+Ideas weighed
+~~~~~~~~~~~~~
+
+* **Synthesis target and mapping.** Synthesis takes the period from the
+  constraints and trades the time it has to spare for area, so the same RTL
+  gives more cells at 11.111 ns than at 12.5 ns (41,140 against 38,708).
+  A netlist built for 12.5 ns and repaired in the layout at 11.111 ns
+  (trial T3) may close with fewer cells, less power and a shallower tree;
+  a higher synthesis effort (T2) may give the same period in less area.
+* **Gate sizing and repair margins.** Repair keeps 0.6 ns in hand because
+  paths between copies of one gate share less of the tree (release 1.4).
+  With T0's paths at +1.09 ns, a margin of 0.3 ns (T1) shows how much of
+  the slack comes from repair and how much from synthesis.
+* **Where the registers stand.** The tone pipeline's products and the
+  resampler's taps have 0.01 to 0.05 ns of wire. Moving their registers
+  toward their macros or each other gains nothing that the paths show, so
+  no placement change is tried.
+* **Regional copies of the clock gates.** A path whose ends hang below two
+  copies of one gate loses up to 0.30 ns to the derates. Larger groups
+  (T4: copies over 800 um or 400 registers) leave more paths under one
+  copy, at the cost of a deeper subtree below each copy.
+* **Deliberate skew.** Sign-off allows the port registers 0.3 ns from the
+  mean arrival (T0: 0.104 ns). The worst paths have over 1 ns to spare,
+  and delaying a capture clock costs hold on the paths that leave it, so no
+  skew is set on purpose.
+* **RTL changes.** No path report calls for one: every class has 0.9 ns or
+  more in hand on T0. The RTL stays that of release 1.4, so the function,
+  the bench, the vectors and the proofs stay as they are.
+
+Trials T1 to T3 ran while this plan was written; no layout was signed off
+at 11.111 ns before it was committed but T0's sign-off timing and power
+above, which ran with ``signoff run --only``.
+
 Repair after the tree
 ---------------------
 
