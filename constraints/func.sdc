@@ -1,7 +1,19 @@
 # Tavira-TR functional mode
+#
+# One file serves both speed grades. The core clock's period is the one
+# parameter, CORE_PERIOD in ns: 12.5 for the 80 MHz grade and 11.111 for the
+# 90 MHz grade. The sign-off configurations give it as a mode variable, and
+# the build as a make variable. Every core budget below follows from it.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set: the core clock period in ns of the speed grade (12.5 or 11.111)"
+}
+set core_period $::env(CORE_PERIOD)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_PERIOD is '$core_period', not a period in ns"
+}
 
 # core clock
-create_clock -name core_clk -period 12.5 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -44,24 +56,30 @@ set_input_delay {*}$afe_arrival -min 0.0 $afe_inputs
 set_output_delay {*}$afe_arrival -max 26.0 [get_ports afe_ready]
 set_output_delay {*}$afe_arrival -min 0.0 [get_ports afe_ready]
 
-# FFT samples and tones, south
+# FFT samples and tones, south: 40% of the core period each way
 set core_arrival [at_mean_arrival core_clk]
 set fft_inputs [get_ports {fft_smp_ready fft_tone_valid fft_tone_data[*] fft_tone_index[*] fft_tone_last fft_tone_config}]
 set fft_outputs [get_ports {fft_smp_valid fft_smp_data[*] fft_tone_ready}]
-set_input_delay {*}$core_arrival -max 5.0 $fft_inputs
+set fft_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_arrival -max $fft_budget $fft_inputs
 set_input_delay {*}$core_arrival -min 0.0 $fft_inputs
-set_output_delay {*}$core_arrival -max 5.0 $fft_outputs
+set_output_delay {*}$core_arrival -max $fft_budget $fft_outputs
 set_output_delay {*}$core_arrival -min 0.0 $fft_outputs
 
-# demapper, north
+# demapper, north: half the core period each way
+set dm_budget [expr {0.5 * $core_period}]
 set dm_outputs [get_ports {dm_valid dm_data[*] dm_index[*] dm_bits[*] dm_last dm_status}]
-set_input_delay {*}$core_arrival -max 6.25 [get_ports dm_ready]
+set_input_delay {*}$core_arrival -max $dm_budget [get_ports dm_ready]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports dm_ready]
-set_output_delay {*}$core_arrival -max 6.25 $dm_outputs
+set_output_delay {*}$core_arrival -max $dm_budget $dm_outputs
 set_output_delay {*}$core_arrival -min 0.0 $dm_outputs
 
 # scan, east
 # Chain 0 holds the AFE-side registers and every other chain the core's, so each chain's ports go with its clock.
+# Each gets 40% of its own clock's period each way: 5.0 ns of the core clock at 80 MHz. Chain 0's 40% of the AFE
+# period is longer than the 5.0 ns that the 80 MHz grade asks, which only leaves the block less time.
+set core_scan_budget [expr {0.4 * $core_period}]
+set afe_scan_budget [expr {0.4 * [get_property [get_clocks afe_clk] period]}]
 set chain_count [llength [get_ports {scan_in[*]}]]
 set core_scan_inputs {scan_en scan_mode}
 set core_scan_outputs {}
@@ -69,44 +87,44 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_arrival -max 5.0 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_arrival -max $core_scan_budget [get_ports $core_scan_inputs]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_arrival -max 5.0 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_arrival -max $core_scan_budget [get_ports $core_scan_outputs]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports $core_scan_outputs]
-set_input_delay {*}$afe_arrival -max 5.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$afe_arrival -max $afe_scan_budget [get_ports {scan_in[0]}]
 set_input_delay {*}$afe_arrival -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$afe_arrival -max 5.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$afe_arrival -max $afe_scan_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$afe_arrival -min 0.0 [get_ports {scan_out[0]}]
 
 # asynchronous resets
 # The reset ports are asserted at any time and reach only the reset synchronizers, so they get no input delay.
 # Bound them to one core period and drop their removal checks.
 set reset_ports [get_ports {afe_rst_n core_rst_n}]
-set_max_delay 12.5 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # input FIFO, AFE side to core side
 # The write pointer and the lost count are Gray coded and the acknowledgment is one flag, each into a synchronizer.
 # Bound them to one core period, which keeps the skew between pointer bits under a core cycle, and drop their hold checks.
 set afe_to_core_sync [get_pins {u_afe_fifo.u_write_sync.stage[0]*/D u_afe_fifo.u_lost_sync.stage[0]*/D u_afe_fifo.u_ack_sync.stage[0]*/D}]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks afe_clk] -to $afe_to_core_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks afe_clk] -to $afe_to_core_sync
 set_false_path -hold -from [get_clocks afe_clk] -to $afe_to_core_sync
 
 # The output register reads a word only behind the synchronized write pointer, when it has been still for two core
 # cycles. Bound the word to one core period and drop its hold check.
 set fifo_output [get_pins {u_afe_fifo.rd_data*/D}]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks afe_clk] -to $fifo_output
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks afe_clk] -to $fifo_output
 set_false_path -hold -from [get_clocks afe_clk] -to $fifo_output
 
 # input FIFO, core side to AFE side
 # The read pointer is Gray coded and the running flag is one bit, each into a synchronizer. Bound them to one core
 # period and drop their hold checks.
 set core_to_afe_sync [get_pins {u_afe_fifo.u_read_sync.stage[0]*/D u_afe_fifo.u_running_sync.stage[0]*/D}]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_afe_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_afe_sync
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_afe_sync
 
 # The core reset also clears the AFE side's handshake flops at once. Their inputs are already low when it is released,
 # so bound its path to one core period and drop the removal check.
 set handshake_clears [get_pins {u_afe_fifo.u_running_sync.stage*/RESET_B u_afe_fifo.write_ack*/RESET_B u_afe_fifo.afe_ready*/RESET_B}]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to $handshake_clears
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $handshake_clears
 set_false_path -hold -from [get_clocks core_clk] -to $handshake_clears

@@ -1,4 +1,15 @@
 # Tavira-TR scan shift mode
+#
+# Both clocks shift at 20 MHz in either speed grade. The functional core
+# period, CORE_PERIOD in ns (12.5 for the 80 MHz grade, 11.111 for the 90 MHz
+# grade), bounds the reset and crossing paths below, as in functional mode.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set: the core clock period in ns of the speed grade (12.5 or 11.111)"
+}
+set core_period $::env(CORE_PERIOD)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_PERIOD is '$core_period', not a period in ns"
+}
 
 # core clock
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
@@ -80,27 +91,27 @@ set_output_delay {*}$afe_arrival -min 0.0 [get_ports {scan_out[0]}]
 
 # asynchronous resets
 # With test mode high the reset ports clear every register directly, and they are held still while the chains shift,
-# so they get no input delay. Bound them to the functional core period of 12.5 ns and drop their removal checks.
+# so they get no input delay. Bound them to the functional core period and drop their removal checks.
 set reset_ports [get_ports {afe_rst_n core_rst_n}]
-set_max_delay 12.5 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # input FIFO, AFE side to core side
 # The write pointer and the lost count are Gray coded and the acknowledgment is one flag, each into a synchronizer.
-# Bound them to 12.5 ns, the functional core period, and drop their hold checks.
+# Bound them to the functional core period and drop their hold checks.
 set afe_to_core_sync [get_pins {u_afe_fifo.u_write_sync.stage[0]*/D u_afe_fifo.u_lost_sync.stage[0]*/D u_afe_fifo.u_ack_sync.stage[0]*/D}]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks afe_clk] -to $afe_to_core_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks afe_clk] -to $afe_to_core_sync
 set_false_path -hold -from [get_clocks afe_clk] -to $afe_to_core_sync
 
 # The output register reads a word only behind the synchronized write pointer, when it has been still for two core
-# cycles. Bound the word to 12.5 ns and drop its hold check.
+# cycles. Bound the word to the functional core period and drop its hold check.
 set fifo_output [get_pins {u_afe_fifo.rd_data*/D}]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks afe_clk] -to $fifo_output
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks afe_clk] -to $fifo_output
 set_false_path -hold -from [get_clocks afe_clk] -to $fifo_output
 
 # input FIFO, core side to AFE side
-# The read pointer is Gray coded and the running flag is one bit, each into a synchronizer. Bound them to 12.5 ns
-# and drop their hold checks.
+# The read pointer is Gray coded and the running flag is one bit, each into a synchronizer. Bound them to the functional
+# core period and drop their hold checks.
 set core_to_afe_sync [get_pins {u_afe_fifo.u_read_sync.stage[0]*/D u_afe_fifo.u_running_sync.stage[0]*/D}]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_afe_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_afe_sync
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_afe_sync
