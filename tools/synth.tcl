@@ -55,8 +55,8 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
-# build
-synthesize -stages $out_dir/stages
+# build at the effort asked for
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # write the netlist and the reports
 write_netlist $out_dir/$top.v

@@ -5,8 +5,14 @@ LAYOUT_EXE ?= $(shell command -v laypnr)
 SIMULATOR_EXE ?= poppy
 TOOL_THREADS ?= 8
 
-# Synthesis runs tools/synth.tcl with its settings in the environment.
+# Synthesis runs tools/synth.tcl with its settings in the environment: its
+# effort (0 to 4, or low, medium, high, max) and the core period that it
+# builds for, by default the layout's.
+SYNTH_EFFORT ?= medium
+SYNTH_PERIOD ?= $(CORE_PERIOD)
 RUN_SYNTHESIS = env DESIGN_NAME=$(DESIGN) \
+	CORE_PERIOD=$(SYNTH_PERIOD) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_OUT_DIR=$(SYNTHESIS_DIR) \
 	SYNTH_LIB_FILES="$(SLOW_CELL_LIB) $(SRAM_LIBS)" \
 	SYNTH_LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
