@@ -11,7 +11,7 @@ RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/base
 LOGS = $(BUILD_FLOW)/logs/sky130hd/$(DESIGN)/base
 REPORTS = $(BUILD_FLOW)/reports/sky130hd/$(DESIGN)/base
 
-.PHONY: all help synth clock-trial clock-tree-report eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
+.PHONY: all help synth signoff-run-90 grt-tree-report clock-trial clock-tree-report eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
 all: place
 
 help:
@@ -67,6 +67,10 @@ PLATFORM_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky13
 RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 RTL_PARAMETERS =
 SDC = constraints/func.sdc
+# The constraints take the core clock period of the speed grade from
+# CORE_PERIOD. The one layout serves both grades, so it is built and checked
+# at the 90 MHz grade's 11.111 ns; sign-off judges it at both.
+export CORE_PERIOD = 11.111
 
 SYNTHESIS_RTL = $(RTL_FILES)
 SYNTHESIS_DIR = $(SYNTH_DIR)
@@ -100,7 +104,7 @@ $(SRAM_LIB_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells.txt
-$(STAMPS)/synth.sha: STAMP_SETTINGS = $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
+$(STAMPS)/synth.sha: STAMP_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
 $(STAMPS)/synth.sha: $(RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	@rm -rf $(SYNTH_DIR)/stages
@@ -113,7 +117,7 @@ $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/$(DESIGN).v flow/count_cells.py
 ECO_DIR = $(BUILD)/eco
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
-$(STAMPS)/eco_synth.sha: STAMP_SETTINGS = $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
+$(STAMPS)/eco_synth.sha: STAMP_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
 $(STAMPS)/eco_synth.sha: SYNTHESIS_RTL = $(RTL_FILES)
 $(STAMPS)/eco_synth.sha: SYNTHESIS_DIR = $(ECO_SYNTH_DIR)
 $(STAMPS)/eco_synth.sha: $(RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
@@ -138,7 +142,7 @@ outline-sized: $(SYNTH_DIR)/$(DESIGN).v flow/outline.py flow/config.mk
 	  python3 flow/outline.py --netlist $< --lef $(CELL_LEF) $(SRAM_LEFS) --output flow/outline.mk
 
 # Layout steps, each restarted only when its own inputs or an earlier step change
-$(STAMPS)/1_synth.sha: STAMP_SETTINGS = $(RUN_LAYOUT)
+$(STAMPS)/1_synth.sha: STAMP_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(RUN_LAYOUT)
 $(STAMPS)/1_synth.sha: $(SYNTH_DIR)/$(DESIGN).v $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) flow/config.mk $(wildcard platform/platform.mk) \
 	$(RC_FILE)
 $(STAMPS)/2_1_floorplan.sha: $(STAMPS)/1_synth.sha $(BUILD_FLOW)/outline.mk flow/floorplan.tcl flow/scan_swap.tcl
@@ -322,6 +326,13 @@ $(CLOCK_TREE_REPORT): $(FINAL_DATABASE) flow/clock_tree_report.tcl
 	$(call RUN_TREE_REPORT,$<,placement,$@,$(TREE_ACTIVITY)) > $@.log 2>&1
 	@cat $@
 
+# Tree report of the base layout at global route, for trials of the whole flow
+GRT_TREE_REPORT = $(BUILD_FLOW)/$(DESIGN).clock_tree.grt.txt
+grt-tree-report: $(GRT_TREE_REPORT)
+$(GRT_TREE_REPORT): $(RESULTS)/5_1_grt.odb flow/clock_tree_report.tcl
+	$(call RUN_TREE_REPORT,$<,global_routing,$@,$(TREE_ACTIVITY)) > $@.log 2>&1
+	@cat $@
+
 # The ECO's cells and new nets, close up, from the plan's record
 ECO_PICTURE = runs/$(DESIGN)_eco.png
 picture-eco: $(ECO_PICTURE)
@@ -378,7 +389,7 @@ $(PLACED_TIMING): $(RESULTS)/3_5_place_dp.odb flow/timing.tcl $(RC_FILE)
 # and the whole sign-off command, each reported
 # The ECO's own checks join them when an ECO layout is judged.
 SIGNOFF_STEPS = signoff-capture capture-fault floorplan-final scan-shift xcheck scan-shift-final xcheck-final \
-	base-check $(if $(filter eco,$(LAYOUT)),eco-check eco-check-fault) signoff-run rc-correlation stage-margins \
+	base-check $(if $(filter eco,$(LAYOUT)),eco-check eco-check-fault) signoff-run signoff-run-90 rc-correlation stage-margins \
 	timing-check-faults
 signoff:
 	@passed=0; failed=0; \
@@ -392,8 +403,14 @@ signoff:
 signoff-capture: $(CAPTURE_FINAL_REPORT)
 	@cat $<
 # SIGNOFF_FLAGS=--release makes the whole run the release run, with its bars.
-signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DATABASE) $(FINAL_SYNTH)
+# The one layout is judged at both speed grades, one whole sign-off after the
+# other: signoff-run for the 80 MHz grade (tavira_tr) and signoff-run-90 for
+# the 90 MHz grade (tavira_tr_90).
+SIGNOFF_INPUTS = $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DATABASE) $(FINAL_SYNTH)
+signoff-run: $(SIGNOFF_INPUTS)
 	signoff run signoff/$(DESIGN).toml -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+signoff-run-90: $(SIGNOFF_INPUTS)
+	signoff run signoff/$(DESIGN)_90.toml -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_90
 
 # CI: the sign-off checks of the RTL and bench, the flow through placement
 # with its checks, equivalence, early sign-off
@@ -435,8 +452,12 @@ floorplan-final: $(PLACED_DEF) $(FLOORPLAN_DEF) $(FINAL_DEF)
 ci-equivalence: $(PLACED_NETLIST) $(SYNTH_DIR)/$(DESIGN).v
 	$(RUN_EQUIVALENCE)
 
+# Early sign-off of the placed layout at both speed grades
 ci-early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early || status=1; \
+	signoff run signoff/$(DESIGN)_90.toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early_90 || status=1; \
+	exit $$status
 
 # Layout picture
 PICTURE = runs/$(DESIGN)_placed.png

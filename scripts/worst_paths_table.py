@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-LINE = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?(?:[\d.]+\s+)?(?P<delay>-?[\d.]+)\s+(?P<time>-?[\d.]+)\s+[\^v]\s+"
+LINE = re.compile(r"^\s*(?:(?P<fanout>\d+)\s+[\d.]+\s+)?(?:[\d.]+\s+)?(?P<delay>-?[\d.]+)\s+(?P<time>-?[\d.]+)\s+[\^v]\s+"
                   r"(?P<pin>\S+)\s+\((?P<cell>[^)]+)\)")
 
 
@@ -17,19 +17,65 @@ def paths_of(text, group):
     return paths
 
 
-def clock_points(lines):
-    """Cells of a clock path in order, as (instance, arrival) up to the register's clock pin."""
+CLOCK_PINS = ("CLK", "clk0", "clk1")
+
+
+def clock_points(lines, register):
+    """Cells of a clock path in order, as (instance, pin, arrival), up to the clock pin of the register.
+    Rows of input pins, where the report has them, are left out, so that a clock gate's own clock pin
+    does not end the path."""
     points = []
     for line in lines:
         match = LINE.match(line)
         if not match:
             continue
         pin = match["pin"]
-        instance = pin.rsplit("/", 1)[0]
+        instance, name = pin.rsplit("/", 1) if "/" in pin else (pin, "")
+        if instance == register and name in CLOCK_PINS:
+            points.append((instance, pin, float(match["time"])))
+            return points
+        if match["fanout"] is None and "(in)" not in line:
+            continue
         points.append((instance, pin, float(match["time"])))
-        if pin.endswith("/CLK") or pin.endswith("/clk0") or pin.endswith("/clk1"):
-            break
-    return points
+    return []
+
+
+BUFFERS = re.compile(r"__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)\w*_\d+$")
+
+
+def data_path(lines, register, port=None):
+    """Cells, logic cells and wire delay of the data path, from the launch register's output to the endpoint.
+    Rows of output pins carry their cell's delay, rows of input pins the wire's."""
+    cells = logic = 0
+    wire = 0.0
+    started = False
+    for line in lines:
+        match = LINE.match(line)
+        if not match:
+            continue
+        pin = match["pin"]
+        if not started:
+            if port:
+                started = pin == port and match["cell"] == "in"
+            else:
+                started = "/" in pin and pin.rsplit("/", 1)[0] == register and pin.rsplit("/", 1)[1] in CLOCK_PINS
+            continue
+        output = match["pin"].rsplit("/", 1)[1] in ("X", "Y", "Q", "Q_N", "SUM", "COUT", "GCLK") or \
+            pin.rsplit("/", 1)[1].startswith("dout")
+        if output:
+            cells += 1
+            if not BUFFERS.search(match["cell"]):
+                logic += 1
+        else:
+            wire += float(match["delay"])
+    if not started:
+        sys.exit("worst_paths_table: a data path has no launch clock pin")
+    return cells, logic, wire
+
+
+def unit_of(name):
+    """The block's unit that holds a register: the first instance of its name."""
+    return name.split(".", 1)[0] if "." in name else "(top)"
 
 
 def summary(block, period, late_derate, early_derate):
@@ -41,8 +87,20 @@ def summary(block, period, late_derate, early_derate):
     halves = re.split(r"^\s*[\d.]+\s+[\d.]+\s+clock \S+ \(rise edge\)\s*$", block, flags=re.M)
     if len(halves) != 3:
         sys.exit(f"worst_paths_table: path to {end} has no launch and capture clock")
-    launch = clock_points(halves[1].splitlines())
-    capture = clock_points(halves[2].splitlines())
+    # An input's budget counts from a register's clock pin, its reference, which
+    # stands last in the clock path ahead of the external delay.
+    port = None
+    launch_register = start
+    if re.search(r"^Startpoint: \S+ \(input port", block, re.M):
+        port = start
+        ahead = halves[1].split("input external delay")[0]
+        references = re.findall(r"[\^v] (\S+)/(?:CLK|clk0|clk1) \(", ahead)
+        if not references:
+            sys.exit(f"worst_paths_table: input path from {start} has no reference clock pin")
+        launch_register = references[-1]
+    cells, logic, wire = data_path(halves[1].splitlines(), launch_register, port)
+    launch = clock_points(halves[1].splitlines(), launch_register)
+    capture = clock_points(halves[2].splitlines(), end)
     if not launch or not capture:
         sys.exit(f"worst_paths_table: path to {end} has no expanded clock path")
 
@@ -63,6 +121,7 @@ def summary(block, period, late_derate, early_derate):
     return {
         "start": start, "end": end, "slack": slack, "launch": launch_arrival, "capture": capture_arrival,
         "common": common[0], "common_arrival": common[1], "crpr": crpr, "derate": derate,
+        "cells": cells, "logic": logic, "wire": wire, "unit": unit_of(end),
     }
 
 
@@ -76,6 +135,8 @@ def main():
     parser.add_argument("--early-derate", type=float, default=0.95)
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--detail", action="store_true",
+                        help="also the endpoint's unit, the data path's cells, logic cells and wire delay")
     arguments = parser.parse_args()
 
     with open(arguments.report) as stream:
@@ -90,11 +151,15 @@ def main():
         stream.write(f".. list-table:: {arguments.title}\n   :header-rows: 1\n\n")
         stream.write("   * - Slack (ns)\n     - Startpoint\n     - Endpoint\n     - Launch / capture clock (ns)\n"
                      "     - Common point (arrival, ns)\n     - Derate on the clock apart (ns)\n")
+        if arguments.detail:
+            stream.write("     - Unit\n     - Cells / logic cells\n     - Wire (ns)\n")
         for row in rows:
             stream.write(f"   * - {row['slack']:+.3f}\n     - ``{row['start']}``\n     - ``{row['end']}``\n"
                          f"     - {row['launch']:.3f} / {row['capture']:.3f}\n"
                          f"     - ``{row['common']}`` ({row['common_arrival']:.3f})\n"
                          f"     - {row['derate']:.3f}\n")
+            if arguments.detail:
+                stream.write(f"     - ``{row['unit']}``\n     - {row['cells']} / {row['logic']}\n     - {row['wire']:.3f}\n")
     print(f"worst_paths_table: {len(rows)} paths, worst {rows[0]['slack']:+.3f} ns, wrote {arguments.output}")
 
 

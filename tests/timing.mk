@@ -1,15 +1,17 @@
 # Timing checks of the platform set-up: RC correlation and stage margins
 
 TIMING_CHECK_DIR = $(BUILD)/rcfit
-SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+# The project's timing checks run at CORE_PERIOD, the 90 MHz grade's period, so they read
+# the extraction and report of that grade's sign-off run.
+SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)_90
 EXTRACTED_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
 EXTRACTED_SPEF = $(EXTRACTED_SPEF_DIR)/ss_100C_1v60.spef
 SIGNOFF_REPORT = $(SIGNOFF_OUT)/report.json
 WORST_ENDPOINTS = 500
-RC_CORRELATION_LIMITS = --endpoints $(WORST_ENDPOINTS) --period-ns 12.5 --worst-percent 4 --median-percent 1
+RC_CORRELATION_LIMITS = --endpoints $(WORST_ENDPOINTS) --period-ns $(CORE_PERIOD) --worst-percent 4 --median-percent 1
 STAGE_REPORTS = $(foreach stage,synthesis placement clock_tree global_route,$(TIMING_CHECK_DIR)/$(stage).tsv)
 
-.PHONY: rc-correlation stage-margins timing-check-faults rc-correlation-fault stage-margins-fault rc-fit worst-paths
+.PHONY: rc-correlation stage-margins timing-check-faults rc-correlation-fault stage-margins-fault rc-fit worst-paths trial-paths
 
 # Setup slack of each endpoint at a stage: stage, database, RC table, report
 STAGE_SLACK = $(call RUN_LAYOUT_SCRIPT,tests/endpoint_slack.tcl,SLACK_STAGE=$(1) SLACK_DATABASE=$(2) SLACK_RC=$(3) \
@@ -108,6 +110,20 @@ $(WORST_PATHS): $(FINAL_DATABASE) tests/worst_paths.tcl $(SDC) $(EXTRACTED_SPEF)
 	@mkdir -p $(@D)
 	$(call RUN_LAYOUT_SCRIPT,tests/worst_paths.tcl,PATHS_DATABASE=$< PATHS_SDC=$(SDC) PATHS_SPEF=$(EXTRACTED_SPEF) \
 	  PATHS_LIBS="$(SLOW_CAPTURE_LIBS)" PATHS_COUNT=10 PATHS_REPORT=$@)
+
+# The same on a trial's global-routed database, with the global routes'
+# estimate of the wires: make trial-paths TRIAL=NAME (base for the base layout)
+TRIAL_PATHS_DATABASE = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/$(TRIAL)/5_1_grt.odb
+TRIAL_PATHS = $(BUILD)/trials/$(TRIAL)/worst_paths.txt
+trial-paths: $(TRIAL_PATHS_DATABASE) tests/worst_paths.tcl $(SDC) $(RC_FILE)
+	@mkdir -p $(dir $(TRIAL_PATHS))
+	$(call RUN_LAYOUT_SCRIPT,tests/worst_paths.tcl,PATHS_DATABASE=$< PATHS_SDC=$(SDC) PATHS_SPEF=global_route \
+	  PATHS_RC=$(RC_FILE) PATHS_LIBS="$(SLOW_CAPTURE_LIBS)" PATHS_COUNT=$(TRIAL_PATHS_COUNT) \
+	  PATHS_REPORT=$(TRIAL_PATHS)) > $(TRIAL_PATHS).log 2>&1
+	python3 scripts/worst_paths_table.py --report $(TRIAL_PATHS) --period $(CORE_PERIOD) --count $(TRIAL_PATHS_COUNT) \
+	  --detail --title "Worst setup paths of trial $(TRIAL) at global route" --output $(basename $(TRIAL_PATHS)).rst
+	@cat $(basename $(TRIAL_PATHS)).rst
+TRIAL_PATHS_COUNT = 20
 
 # Setup and hold of the metal-only ECO's endpoints, one session for each mode
 # and corner, on the sign-off extraction of the ECO layout
