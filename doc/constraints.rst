@@ -10,6 +10,14 @@ reads the layout flat. Each file is laid out by clock and then by interface,
 and every case analysis and exception has its reason in a comment right
 above it.
 
+Both speed grades read the same two files. The period of ``core_clk`` is
+their one parameter, ``CORE_PERIOD`` in ns, which each file reads from the
+environment: 12.5 for the 80 MHz grade and 11.111 for the 90 MHz grade. A
+file stops with an error when it is not set. Each sign-off configuration
+gives it as a variable of each mode, and the ``Makefile`` gives 11.111 to
+synthesis, layout and the project's checks, because the one layout is
+built at the faster grade. Every core budget below is a share of the period.
+
 Modes and clocks
 ----------------
 
@@ -21,7 +29,7 @@ Modes and clocks
      - ``afe_clk``
      - Case analysis
    * - ``func``
-     - 12.5 ns
+     - 12.5 ns (80 MHz), 11.111 ns (90 MHz)
      - 56.612 ns
      - ``scan_en`` = 0, ``scan_mode`` = 0
    * - ``shift``
@@ -47,10 +55,12 @@ Budget of a core cycle
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At ``ss_100C_1v60`` a register-to-register path in ``func`` keeps 11.5 ns
-for clock-to-output, logic, wire and setup. That is the 12.5 ns period less
-0.4 ns of uncertainty and about 0.6 ns of derate (5% of the path). A path
-from an SRAM's read data starts at the falling edge, so it has about half of
-that.
+for clock-to-output, logic, wire and setup at 80 MHz, and 10.2 ns at
+90 MHz. That is the period less 0.4 ns of uncertainty and about 0.6 or
+0.5 ns of derate (5% of the path). The derates on the clock paths apart
+take another 0.1 to 0.3 ns, and the scan flops' setup time is about
+0.45 ns (*Tavira-TR implementation*, section Speed grade). A path from an
+SRAM's read data starts at the falling edge, so it has about half of that.
 
 Variation
 ---------
@@ -86,26 +96,29 @@ flow therefore reads the SDC again after the clock tree, with
    * - FFT samples and tones, south
      - ``fft_*``
      - ``core_clk``
-     - 5.0 ns
-     - 7.1 ns
+     - 40% of the period: 5.0 ns (4.444 ns)
+     - 7.1 ns (6.267 ns)
    * - Demapper, north
      - ``dm_*``
      - ``core_clk``
-     - 6.25 ns
-     - 5.85 ns
+     - 50% of the period: 6.25 ns (5.556 ns)
+     - 5.85 ns (5.156 ns)
    * - Scan enable, test mode and chains 1 and up, east
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - ``core_clk``
-     - 5.0 ns
-     - 7.1 ns
+     - 40% of the period: 5.0 ns (4.444 ns)
+     - 7.1 ns (6.267 ns)
    * - Scan, chain 0, east
      - ``scan_in[0]``, ``scan_out[0]``
      - ``afe_clk``
-     - 5.0 ns
-     - 49.9 ns
+     - 40% of the period: 22.64 ns
+     - 32.27 ns
 
-The time left inside is the period less the port delay and the setup
-uncertainty, for example 12.5 - 5.0 - 0.4 = 7.1 ns on the FFT link. Every
+Figures in parentheses are those of the 90 MHz grade. The time left inside
+is the period less the port delay and the setup uncertainty, for example
+12.5 - 5.0 - 0.4 = 7.1 ns on the FFT link at 80 MHz. Chain 0's budget is
+more than the 5.0 ns that the 80 MHz grade asks of it, which only leaves the
+block less time. Every
 minimum delay is 0 ns. In ``shift`` every port has 10 ns in and out of the
 50 ns period, which leaves 39.6 ns. Chain 0 holds the AFE-side registers, so
 its two ports go with ``afe_clk``. The reset ports have no delay at all,
@@ -143,32 +156,32 @@ Exceptions
      - To
      - Modes
      - Reason
-   * - Bound of 12.5 ns, no hold check
+   * - Bound of one core period, no hold check
      - ``afe_rst_n``, ``core_rst_n``
      - anything
      - both
      - The resets are asserted at any time. In ``func`` they reach only the
        reset synchronizers, and in ``shift`` they clear every register
        directly while the chains are held still.
-   * - Bound of 12.5 ns, no hold check
+   * - Bound of one core period, no hold check
      - ``afe_clk``
      - first stage of the write-pointer, lost-count and acknowledgment
        synchronizers
      - both
      - Gray-coded pointer and count, and a single flag. The bound keeps
        the skew between pointer bits under a core cycle.
-   * - Bound of 12.5 ns, no hold check
+   * - Bound of one core period, no hold check
      - ``afe_clk``
      - FIFO output register
      - both
      - A word is read only behind the synchronized write pointer, when it
        has been still for two core cycles.
-   * - Bound of 12.5 ns, no hold check
+   * - Bound of one core period, no hold check
      - ``core_clk``
      - first stage of the read-pointer and running-flag synchronizers
      - both
      - Gray-coded pointer and a single flag.
-   * - Bound of 12.5 ns, no hold check
+   * - Bound of one core period, no hold check
      - ``core_clk``
      - clears of the AFE-side handshake flops
      - ``func``
@@ -176,11 +189,13 @@ Exceptions
        when it is released, so the release can't upset them. In ``shift``
        the reset ports drive these clears, so the path does not exist.
 
-A bound is ``set_max_delay 12.5 -ignore_clock_latency``, which is the
-specification's limit of one core period, and the hold check is removed with
-``set_false_path -hold`` on the same points. In ``shift`` the bounds stay at
-12.5 ns. Case analysis is the only other exception, as listed under
-`Modes and clocks`_.
+A bound is ``set_max_delay $core_period -ignore_clock_latency``, which is
+the specification's limit of one core period (12.5 ns or 11.111 ns), and the
+hold check is removed with ``set_false_path -hold`` on the same points. In
+``shift`` the bounds stay at the functional core period. None of the
+exceptions counts in cycles, and no multicycle path is set, so each keeps
+its meaning at either period. Case analysis is the only other exception, as
+listed under `Modes and clocks`_.
 
 The exceptions find their points in the netlist by these patterns, which
 match the names that synthesis writes for the registers of ``afe_fifo``
@@ -219,6 +234,7 @@ You can check both files on any netlist of the block, before routing, with
 .. code-block:: sh
 
    signoff run signoff/tavira_tr.toml --early build/flow/synth/tavira_tr.v
+   signoff run signoff/tavira_tr_90.toml --early build/flow/synth/tavira_tr.v
 
 or with a placed DEF in place of the netlist. This reads each mode at every
 corner with ideal clocks and judges the clocks, limits, port budgets, derates,

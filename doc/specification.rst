@@ -10,7 +10,8 @@ drift from the phase change of the coefficient updates. A second-order loop
 turns the drift into the NCO's delay jump and rate, and the tones are
 counter-rotated so that the coefficients stay matched after each jump.
 
-The block is one flat level, ``tavira_tr``, in sky130hd at 80 MHz. Ports,
+The block is one flat level, ``tavira_tr``, in sky130hd at 80 MHz, with a
+90 MHz speed grade (section Speed grades). Ports,
 registers and packet fields are given in the interface description
 (*Tavira-TR interface*). This document gives the arithmetic, the pipeline
 and the physical plan. Every figure that a test needs is given here once.
@@ -79,7 +80,8 @@ saturation act on each part separately.
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` (12.5 ns) runs everything but the AFE input register and the
+``core_clk`` (12.5 ns, or 11.111 ns in the 90 MHz grade) runs everything
+but the AFE input register and the
 write side of the input FIFO, which run on ``afe_clk`` (56.612 ns). The two
 clocks are asynchronous. The input FIFO is the only data crossing, and the
 reset handshake below is the only control crossing.
@@ -96,13 +98,58 @@ so that scan controls every reset.
      - Clocks
      - Case analysis
    * - ``func``
-     - ``core_clk`` 12.5 ns, ``afe_clk`` 56.612 ns
+     - ``core_clk`` 12.5 ns (11.111 ns), ``afe_clk`` 56.612 ns
      - ``scan_en`` = 0, ``scan_mode`` = 0
    * - ``shift``
      - both clocks 50 ns
      - ``scan_en`` = 1, ``scan_mode`` = 1
 
 Capture at speed is timed by ``func``.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades with the same function, ports, layout
+and cycle counts. They differ in the period of ``core_clk`` and in the port
+budgets that are shares of it. Each grade is signed off by its own
+configuration, ``tavira_tr`` at 80 MHz and ``tavira_tr_90`` at 90 MHz, on
+the one layout.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Item
+     - 80 MHz grade
+     - 90 MHz grade
+   * - ``core_clk`` period in ``func``
+     - 12.5 ns
+     - 11.111 ns
+   * - FFT link input and output delay (40% of the core period)
+     - 5.0 ns
+     - 4.444 ns
+   * - Demapper link input and output delay (50% of the core period)
+     - 6.25 ns
+     - 5.556 ns
+   * - Scan ports in ``func`` (40% of their clock's period)
+     - 5.0 ns on ``core_clk``, 22.64 ns on ``afe_clk``
+     - 4.444 ns on ``core_clk``, 22.64 ns on ``afe_clk``
+   * - Input FIFO pointers and asynchronous resets (one core period)
+     - 12.5 ns
+     - 11.111 ns
+   * - Workload power, at most
+     - 82 mW
+     - 88 mW
+
+Chain 0's scan ports go with ``afe_clk``, so their budget is 40% of its
+period in both grades. That is more than the 5.0 ns asked of them at
+80 MHz, and leaves the block less time. Both grades keep ``afe_clk``
+(56.612 ns, 26 ns AFE budget, 1.7 ns setup uncertainty), the ``core_clk``
+uncertainties (0.4 ns setup, 50 ps hold), scan shift at 20 MHz with 10 ns
+port budgets, the 5% derates, the corners, the outline, the macros and the
+pins. The latencies and throughput are counted in cycles and hold in both
+grades: at most 9 cycles from tone in to tone out, at most 36 cycles from
+the last tone to the new delay, ``symbol_cycles`` at most 2,100 and
+``resample_cycles`` at most 4,140.
 
 Resets of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
