@@ -4,8 +4,12 @@
 import argparse
 import hashlib
 import json
+import difflib
+import fnmatch
 import re
 import sys
+import tkinter
+import tomllib
 from pathlib import Path
 
 import klayout.db as db
@@ -19,6 +23,17 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 METAL_NUMBERS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 OUTPUT_LOAD_PF = 0.020
 FAST_SHARE = 0.8
+SDC_MODES = ["func", "shift"]
+SDC_HELPER = "/opt/signoff/sdc.tcl"
+TOLERANCE_NS = 1e-6
+
+# Functional port budgets on core_clk as shares of the core period, by port
+# group, with the test that puts a port in its group
+CORE_BUDGETS = [
+    ("FFT link", 0.4, lambda name: name.startswith("fft_")),
+    ("demapper link", 0.5, lambda name: name.startswith("dm_")),
+    ("core scan port", 0.4, lambda name: name.startswith("scan_")),
+]
 
 failures = []
 
@@ -490,6 +505,225 @@ def check_liberty(views, design, corners, ports):
                    f"{slower}'s {outputs[slower]:.3f} ns, as written with its own corner alone")
 
 
+def is_number(word):
+    try:
+        float(word)
+    except ValueError:
+        return False
+    return True
+
+
+def sdc_arguments(words, valued, flags):
+    """Options with their values, and the positional arguments, of one SDC command."""
+    options = {}
+    positional = []
+    words = list(words)
+    while words:
+        word = words.pop(0)
+        if word in valued:
+            if not words:
+                raise ValueError(f"{word} has no value")
+            options[word] = words.pop(0)
+        elif word in flags:
+            options[word] = True
+        elif word.startswith("-") and not is_number(word):
+            raise ValueError(f"unknown option {word}")
+        else:
+            positional.append(word)
+    return options, positional
+
+
+def run_sdc(path, ports, design):
+    """Clocks, port delays and maximum delays of an SDC, run in a plain Tcl interpreter without CORE_PERIOD."""
+    interpreter = tkinter.Tcl()
+    interpreter.eval("unset -nocomplain ::env(CORE_PERIOD)")
+    clocks = {}
+    delays = []
+    max_delays = []
+    problems = []
+
+    def split(values):
+        return [name for value in values for name in interpreter.splitlist(value)]
+
+    def get_ports(*patterns):
+        found = []
+        for pattern in split(patterns):
+            names = [name for name in ports if fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))]
+            if not names:
+                raise ValueError(f"get_ports {pattern} matches no port of the RTL")
+            found += names
+        return tuple(found)
+
+    def get_clocks(*patterns):
+        names = split(patterns)
+        unknown = [name for name in names if name not in clocks]
+        if unknown:
+            raise ValueError(f"get_clocks {' '.join(unknown)} names no clock defined so far")
+        return tuple(names)
+
+    def get_property(target, name):
+        if name != "period" or target not in clocks:
+            raise ValueError(f"get_property {target} {name} is not a clock's period")
+        return clocks[target]
+
+    def create_clock(*words):
+        options, positional = sdc_arguments(words, {"-name", "-period", "-waveform"}, {"-add"})
+        clocks[options.get("-name") or split(positional)[0]] = float(options["-period"])
+
+    def port_delay(kind):
+        def command(*words):
+            options, positional = sdc_arguments(
+                words, {"-clock", "-reference_pin"},
+                {"-max", "-min", "-rise", "-fall", "-add_delay", "-clock_fall", "-network_latency_included",
+                 "-source_latency_included"})
+            if len(positional) != 2:
+                raise ValueError(f"set_{kind}_delay takes a delay and ports, not {' '.join(positional)}")
+            bound = "max" if "-max" in options else "min" if "-min" in options else "both"
+            for port in split(positional[1:]):
+                delays.append((kind, port, options.get("-clock"), bound, float(positional[0])))
+        return command
+
+    def set_max_delay(*words):
+        _, positional = sdc_arguments(words, {"-from", "-to", "-through"},
+                                      {"-ignore_clock_latency", "-rise", "-fall", "-reset_path"})
+        if len(positional) != 1:
+            raise ValueError(f"set_max_delay takes one delay, not {' '.join(positional)}")
+        max_delays.append(float(positional[0]))
+
+    def source(name):
+        if name != SDC_HELPER:
+            raise ValueError(f"sources {name}, which a hand-off view cannot assume")
+        interpreter.eval("proc at_mean_arrival {clock} { list -clock $clock }")
+
+    def accept(*words):
+        return ""
+
+    def objects(*patterns):
+        return tuple(split(patterns))
+
+    commands = {
+        "get_ports": get_ports, "get_clocks": get_clocks, "get_property": get_property,
+        "create_clock": create_clock, "set_input_delay": port_delay("input"), "set_output_delay": port_delay("output"),
+        "set_max_delay": set_max_delay, "source": source, "get_pins": objects, "get_lib_cells": objects,
+        "all_inputs": lambda: tuple(name for name, direction in ports.items() if direction == "input"),
+        "all_outputs": lambda: tuple(name for name, direction in ports.items() if direction == "output"),
+        "current_design": lambda: design,
+    }
+    for name in ("set_clock_uncertainty", "set_case_analysis", "set_driving_cell", "set_load", "set_max_transition",
+                 "set_timing_derate", "set_false_path"):
+        commands[name] = accept
+
+    # A Python error reaches Tcl without its message, so keep the message.
+    def recording(command):
+        def call(*words):
+            try:
+                return command(*words)
+            except (ValueError, KeyError, IndexError) as problem:
+                problems.append(str(problem))
+                raise
+        return call
+
+    interpreter.eval("rename source ::tcl_source")
+    for name, command in commands.items():
+        interpreter.createcommand(name, recording(command))
+    try:
+        interpreter.eval(f"::tcl_source {{{path}}}")
+    except tkinter.TclError as problem:
+        where = re.search(r"line (\d+)\)", interpreter.eval("set ::errorInfo"))
+        message = str(problem) or (problems[-1] if problems else "an error without a message")
+        return None, f"stops at line {where.group(1) if where else '?'}: {message}"
+    return {"clocks": clocks, "delays": delays, "max_delays": max_delays}, None
+
+
+def read_grade_limits(path):
+    """Clock periods by mode and the one-period bound of a speed grade's limits."""
+    limits = tomllib.loads(path.read_text())
+    timing = limits.get("timing", {})
+    periods = {mode: {} for mode in SDC_MODES}
+    for clock in timing.get("clock", []):
+        for mode in clock.get("modes", SDC_MODES):
+            for name in clock["name"]:
+                periods[mode][name] = float(clock["period_ns"])
+    return periods, timing.get("max_delay_ns")
+
+
+def check_clocks(label, found, periods):
+    for pattern, period in periods.items():
+        names = [name for name in found if fnmatch.fnmatchcase(name, pattern)]
+        wrong = [f"{name} at {found[name]:g} ns" for name in names if abs(found[name] - period) > TOLERANCE_NS]
+        report(bool(names) and not wrong, f"SDC {label}: {', '.join(names) or 'no clock'} at {period:g} ns as the limits "
+               f"give {pattern}" + (f", but {', '.join(wrong)}" if wrong else ""))
+
+
+def check_max_delays(label, found, bound):
+    wrong = sorted({f"{value:g}" for value in found if abs(value - bound) > TOLERANCE_NS})
+    report(bool(found) and not wrong, f"SDC {label}: every set_max_delay at {bound:g} ns, one core period, "
+           f"{len(found)} of them" + (f", but at {', '.join(wrong)} ns" if wrong else ""))
+
+
+def check_sdc(views, grade_limits, ports, design):
+    for limits_path in grade_limits:
+        grade = limits_path.name.removesuffix(".limits.toml")
+        periods, bound = read_grade_limits(limits_path)
+        core_period = periods["func"].get("core_clk")
+        if not report(core_period is not None and bound is not None,
+                      f"SDC {grade}: core period {core_period} ns and max delay {bound} ns in {limits_path}"):
+            continue
+        for mode in SDC_MODES:
+            label = f"{grade} {mode}"
+            path = views / f"sdc/{grade}/{mode}.sdc"
+            text = path.read_text()
+            reads = [f"line {number}" for number, line in enumerate(text.splitlines(), 1)
+                     if "CORE_PERIOD" in line or "env(" in line]
+            report(not reads, f"SDC {label}: reads nothing from the environment"
+                   + (f", but CORE_PERIOD or env( on {', '.join(reads[:4])}" if reads else ""))
+            found, problem = run_sdc(path, ports, design)
+            if not report(found is not None, f"SDC {label}: runs without CORE_PERIOD"
+                          + (f", but {problem}" if problem else "")):
+                continue
+            check_clocks(label, found["clocks"], periods[mode])
+            check_max_delays(label, found["max_delays"], bound)
+            if mode != "func":
+                continue
+
+            # port budgets on the core clock
+            budgets = [(port, value) for kind, port, clock, side, value in found["delays"]
+                       if clock == "core_clk" and side in ("max", "both")]
+            grouped = set()
+            for group, share, member in CORE_BUDGETS:
+                expected = share * core_period
+                values = [(port, value) for port, value in budgets if member(port)]
+                grouped.update(port for port, _ in values)
+                wrong = sorted({f"{port} at {value:g} ns" for port, value in values
+                                if abs(value - expected) > TOLERANCE_NS})
+                report(bool(values) and not wrong, f"SDC {label}: {group} budgets {expected:.3f} ns, {100 * share:.0f}% of "
+                       f"{core_period:g}, on {len(values)} port delays" + (f", but {', '.join(wrong[:4])}" if wrong
+                                                                            else ""))
+            others = sorted({port for port, _ in budgets if port not in grouped})
+            report(not others, f"SDC {label}: every core_clk port budget in one of those groups"
+                   + (f", not {', '.join(others[:6])}" if others else ""))
+
+
+def check_grade_models(views, design, corners, model_dir, grades):
+    """The grades' timing models, each written with its own functional SDC, against the one view of a corner."""
+    for corner in corners:
+        view = views / f"lib/{design}_{corner}.lib"
+        shipped = view.read_text().splitlines()
+        different = []
+        for grade in grades:
+            path = model_dir / grade / f"{design}_{corner}.lib"
+            if not path.is_file():
+                different.append(f"{grade} has no model at {path}")
+                continue
+            model = path.read_text().splitlines()
+            if model != shipped:
+                changed = [line for line in difflib.unified_diff(shipped, model, lineterm="", n=0)
+                           if line[:1] in "+-" and line[:3] not in ("+++", "---")]
+                different.append(f"{grade}'s differs on {len(changed)} lines, first {changed[0].strip()!r}")
+        report(not different, f"Liberty {corner}: one model serves the grades {', '.join(grades)}, every one equal to "
+               f"the view, {len(shipped)} lines" + (f", but {'; '.join(different)}" if different else ""))
+
+
 def check_scan(netlist, description):
     try:
         traced = scan_shift.netlist_chains(netlist)
@@ -505,27 +739,43 @@ def check_scan(netlist, description):
         report(True, f"Scan: the description matches the netlist's {len(traced)} chains, {flops} flops in shift order")
 
 
-def check_signoff(path, def_file, gds_file):
-    if not path.is_file():
-        report(False, f"sign-off: no report at {path}, the extraction has not run")
-        return
-    result = json.loads(path.read_text())
-    inputs = result.get("inputs", {})
-    defs = [digest for name, digest in inputs.items() if name.endswith(".def")]
-    def_names = [name for name in inputs if name.endswith(".def")]
-    report(digest(def_file) in defs, f"sign-off: the report was made on {def_file}"
-           + ("" if digest(def_file) in defs else f", not on {', '.join(def_names) or 'any DEF'}"))
-    gds_digests = {name: value for name, value in inputs.items() if name.endswith(".gds")}
-    if gds_digests:
-        report(digest(gds_file) in gds_digests.values(), f"sign-off: the report was made on {gds_file}")
-    else:
-        print(f"sign-off: the report lists no GDS, so {gds_file} is tied to the DEF by the flow alone")
-    status = result.get("checks", {}).get("parasitics", {}).get("status")
-    report(status == "pass", f"sign-off: extraction {status or 'not run'}")
-    verdict = result.get("verdict")
-    not_run = result.get("not_run", [])
-    report(verdict in ("PASS", "PARTIAL", "OPEN"),
-           f"sign-off: verdict {verdict}" + (f", {len(not_run)} checks not run" if not_run else ""))
+def check_signoff(paths, grades, def_file, gds_file):
+    """The first report is the run whose extraction the views carry. A later grade's is checked when it exists."""
+    for number, (path, grade) in enumerate(zip(paths, grades)):
+        label = f"sign-off {grade}"
+        if not path.is_file():
+            if number == 0:
+                report(False, f"{label}: no report at {path}, the extraction has not run")
+            else:
+                print(f"{label}: no report at {path}, so only the other grades' runs are checked")
+            continue
+        result = json.loads(path.read_text())
+        report(result.get("name") == grade, f"{label}: {path} is the report of {result.get('name')}")
+        inputs = result.get("inputs", {})
+        defs = [digest for name, digest in inputs.items() if name.endswith(".def")]
+        def_names = [name for name in inputs if name.endswith(".def")]
+        report(digest(def_file) in defs, f"{label}: the report was made on {def_file}"
+               + ("" if digest(def_file) in defs else f", not on {', '.join(def_names) or 'any DEF'}"))
+        gds_digests = {name: value for name, value in inputs.items() if name.endswith(".gds")}
+        if gds_digests:
+            report(digest(gds_file) in gds_digests.values(), f"{label}: the report was made on {gds_file}")
+        else:
+            print(f"{label}: the report lists no GDS, so {gds_file} is tied to the DEF by the flow alone")
+
+        # constraints that the SDC views are written from
+        constraints = {name: value for name, value in inputs.items() if name.endswith(".sdc")}
+        changed = [name for name, value in constraints.items() if not Path(name).is_file() or digest(name) != value]
+        report(bool(constraints) and not changed, f"{label}: made with the constraints as they stand, "
+               f"{', '.join(sorted(constraints)) or 'none listed'}" + (f", changed since: {', '.join(changed)}"
+                                                                       if changed else ""))
+
+        status = result.get("checks", {}).get("parasitics", {}).get("status")
+        source = ", which the SPEF views copy" if number == 0 else ""
+        report(status == "pass", f"{label}: extraction {status or 'not run'}{source}")
+        verdict = result.get("verdict")
+        not_run = result.get("not_run", [])
+        report(verdict in ("PASS", "PARTIAL", "OPEN"),
+               f"{label}: verdict {verdict}" + (f", {len(not_run)} checks not run" if not_run else ""))
 
 
 def write_bad_gds(source, output):
@@ -550,8 +800,14 @@ def main():
     parser.add_argument("--config", help="the flow's settings, for the keep-out size")
     parser.add_argument("--corners", nargs="+")
     parser.add_argument("--source-gds", type=Path, help="the GDS as the flow streams it")
-    parser.add_argument("--signoff-report", type=Path,
-                        help="report of the sign-off run whose extraction the views carry")
+    parser.add_argument("--signoff-report", type=Path, nargs="+",
+                        help="reports of the grades' sign-off runs in the order of --grade-limits, the first that "
+                             "of the run whose extraction the views carry")
+    parser.add_argument("--grade-limits", type=Path, nargs="+",
+                        help="each speed grade's limits, NAME.limits.toml, the first that of the grade whose "
+                             "timing models are the views")
+    parser.add_argument("--grade-models", type=Path,
+                        help="folder of the timing models written with each grade's constraints, GRADE/DESIGN_CORNER.lib")
     parser.add_argument("--design", default="tavira_tr")
     parser.add_argument("--write-bad-gds", nargs=2, type=Path, metavar=("GOOD", "BAD"),
                         help="write a GDS with a cell in the keep-out corner for the fault case, and check nothing")
@@ -559,16 +815,20 @@ def main():
     if arguments.write_bad_gds:
         write_bad_gds(*arguments.write_bad_gds)
         return
-    needed = ["views", "rtl", "def_file", "config", "corners", "source_gds", "signoff_report"]
+    needed = ["views", "rtl", "def_file", "config", "corners", "source_gds", "signoff_report", "grade_limits",
+              "grade_models"]
     absent = [name for name in needed if getattr(arguments, name) is None]
     if absent:
         parser.error("missing " + ", ".join("--" + name.replace("_file", "").replace("_", "-") for name in absent))
     views = arguments.views
     design = arguments.design
+    grades = [path.name.removesuffix(".limits.toml") for path in arguments.grade_limits]
+    if len(arguments.signoff_report) > len(grades):
+        parser.error("more sign-off reports than grades")
 
     # files
-    expected = [f"gds/{design}.gds", f"lef/{design}.lef", f"netlist/{design}.v", f"scan/{design}_chains.txt",
-                "sdc/func.sdc", "sdc/shift.sdc"]
+    expected = [f"gds/{design}.gds", f"lef/{design}.lef", f"netlist/{design}.v", f"scan/{design}_chains.txt"]
+    expected += [f"sdc/{grade}/{mode}.sdc" for grade in grades for mode in SDC_MODES]
     expected += [f"lib/{design}_{corner}.lib" for corner in arguments.corners]
     expected += [f"spef/{design}_{corner}.spef" for corner in arguments.corners]
     expected += [f"platform/{name}" for name in PLATFORM_FILES]
@@ -576,6 +836,9 @@ def main():
     if not report(not absent, f"views: {len(expected)} files present" + (f", missing {', '.join(absent)}" if absent
                                                                          else "")):
         sys.exit(f"Hand-off check: {len(failures)} failed, the views are incomplete")
+    extra = sorted(str(name.relative_to(views)) for name in views.rglob("*")
+                   if name.is_file() and name.name != "MANIFEST" and str(name.relative_to(views)) not in expected)
+    report(not extra, "views: no file beyond those" + (f", but {', '.join(extra[:6])}" if extra else ""))
 
     # manifest
     listed = {}
@@ -610,6 +873,8 @@ def main():
     check_scan(views / f"netlist/{design}.v", views / f"scan/{design}_chains.txt")
 
     check_liberty(views, design, arguments.corners, ports)
+    check_grade_models(views, design, arguments.corners, arguments.grade_models, grades)
+    check_sdc(views, arguments.grade_limits, ports, design)
 
     # SPEF
     for name in arguments.corners:
@@ -621,7 +886,7 @@ def main():
                + (f", {len(unknown)} not in the netlist, such as {', '.join(unknown[:4])}" if unknown
                   else ", all in the netlist"))
 
-    check_signoff(arguments.signoff_report, arguments.def_file, arguments.source_gds)
+    check_signoff(arguments.signoff_report, grades, arguments.def_file, arguments.source_gds)
 
     print(f"Hand-off check: {len(failures)} failed")
     sys.exit(1 if failures else 0)
