@@ -40,7 +40,7 @@ help:
 	@echo "make clip-cases       each rate clipped scenario alone through the block bench (CASES_RTL=DIR for other RTL)"
 	@echo "make clip-cases-release  the same on release 1.2's RTL, where every scenario must fail"
 	@echo "make cases-bench      the block bench's cases as design.json lists them, in the simulator"
-	@echo "make handoff-fault    the hand-off check on six bad views (a lost pin, shapes in the keep-out corner, slow delays in the fast view, two flops swapped in the chain description), each of which must fail"
+	@echo "make handoff-fault    the hand-off check on sixteen bad views (layout views, the grades' SDC views and timing models), each of which must fail"
 	@echo "make select-check     the block bench's cases with a checker that every macro read select comes with an issued tone; select-check-fault on sign-off's mutant 95"
 	@echo "make macro-gate-bench  the SRAM wrappers' clock gates, writes and reads against a model of the memory, on three seeds"
 	@echo "make macro-gate-bench-fault  the same bench on ten bad copies of the wrappers (gate enables, test enables, an ungated clk1, scan writes, capture edge, a read port always selected, write mask), each of which must fail"

@@ -29,13 +29,16 @@ Views
 -----
 
 You build the views from the project's root with ``make handoff``, after
-``make final`` and a sign-off run on the final layout. A release takes them
-from a whole run, and while you work the parasitics check alone will do.
-They are written to ``build/handoff/views/`` and are not kept in the
-repository. Every view comes from the final database (``6_final.odb``), the
-DEF written from it (``build/flow/tavira_tr.final.def``, which keeps the
-keep-out's routing obstructions) and the extraction of the sign-off run on
-that DEF, so they all describe one layout.
+``make final`` and a sign-off run of the 80 MHz grade (``tavira_tr``) on
+the final layout. A release takes them from a whole run, and while you work
+the parasitics check alone will do. They are written to
+``build/handoff/views/`` and are not kept in the repository. Every view
+comes from the final database (``6_final.odb``), the DEF written from it
+(``build/flow/tavira_tr.final.def``, which keeps the keep-out's routing
+obstructions) and the extraction of the sign-off run on that DEF, so they
+all describe one layout. The 90 MHz grade's run (``tavira_tr_90``) extracts
+the same DEF to the same SPEF, and its report is checked too when it is
+there.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +58,9 @@ that DEF, so they all describe one layout.
      - ``lib/tavira_tr_ss_100C_1v60.lib``, ``_tt_025C_1v80``,
        ``_ff_n40C_1v95``
      - a timing model of the routed block, written in one session a
-       corner with only that corner's libraries loaded
+       corner with only that corner's libraries loaded. The models written
+       with either grade's functional SDC are the same, so they serve both
+       grades.
    * - Netlist
      - ``netlist/tavira_tr.v``
      - the routed netlist without taps, fill and decap
@@ -68,8 +73,11 @@ that DEF, so they all describe one layout.
      - sign-off's extraction, maximum RC at ``ss_100C_1v60``, nominal at
        ``tt_025C_1v80``, minimum at ``ff_n40C_1v95``
    * - SDC
-     - ``sdc/func.sdc``, ``sdc/shift.sdc``
-     - the constraints of both modes, as sign-off reads them
+     - ``sdc/tavira_tr/func.sdc``, ``shift.sdc``,
+       ``sdc/tavira_tr_90/func.sdc``, ``shift.sdc``
+     - the constraints of both modes for each speed grade, written from the
+       project's constraints with the grade's core period in them, so that
+       your tool needs no ``CORE_PERIOD``
    * - Platform set-up
      - ``platform/``
      - cell lists with their reasons, the RC table with its fit and its
@@ -86,9 +94,13 @@ direction, the LEF's size and the GDS's extent equal the die, the keep-out
 corner is free in the LEF and in the GDS, the GDS has as many shapes as the
 signed-off GDS in every cell and on every layer, the scan chain
 description gives the chains of the netlist view flop for flop, each
-Liberty view was written at its own corner, and the sign-off report was
-made on the same DEF. ``make handoff-fault`` runs the check on six bad
-copies of the views, and each must fail on its own item.
+Liberty view was written at its own corner and equals the models written
+with each grade's SDC, each grade's SDC views give its own core period,
+port budgets and one-period bounds without reading the environment, and
+the sign-off reports were made on the same DEF. ``make handoff-fault`` runs
+the check on bad copies of the views, and each must fail on its own item.
+The six below concern the layout views, and the cases of the SDC views and
+the timing models are listed in *Netlist checks*, section Hand-off views.
 
 .. list-table::
    :header-rows: 1
