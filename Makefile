@@ -71,6 +71,10 @@ SDC = constraints/func.sdc
 # CORE_PERIOD. The one layout serves both grades, so it is built and checked
 # at the 90 MHz grade's 11.111 ns; sign-off judges it at both.
 export CORE_PERIOD = 11.111
+# Synthesis builds for the 80 MHz grade's period and repair in the layout
+# closes the 90 MHz grade. Built for 11.111 ns, the same RTL took 6% more
+# cells for no gain at sign-off (trials T0 and T6).
+SYNTH_PERIOD = 12.5
 
 SYNTHESIS_RTL = $(RTL_FILES)
 SYNTHESIS_DIR = $(SYNTH_DIR)

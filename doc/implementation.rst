@@ -1136,6 +1136,183 @@ Trials T1 to T3 ran while this plan was written; no layout was signed off
 at 11.111 ns before it was committed but T0's sign-off timing and power
 above, which ran with ``signoff run --only``.
 
+Trials of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+Each trial was built at 11.111 ns to the global route and read there, with
+the flow's estimate of the global routes at the slow corner. Trials of the
+synthesis settings ran the whole flow in a copy of the working tree
+(``SYNTH_PERIOD``, ``SYNTH_EFFORT``), and trials of the tree and of repair
+built the tree and the global route of T0's placement in a layout variant
+(``make clock-trial``). WNS and TNS are the flow's after repair on the
+global routes, the worst unit is that of the worst endpoint
+(``make trial-paths``), and the tree figures come from the tree report at
+global route. The tree power is the clock cells' at the typical corner,
+with each gate at its workload duty at 90 MHz from run Z1's activity.
+
+.. list-table:: Trials of release 1.5 at 11.111 ns
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - WNS / TNS (ns)
+     - Worst path's unit
+     - Cells after synthesis
+     - Utilization
+     - Hold buffers
+     - Cells below the pin
+     - Mean arrival, ss (ns)
+     - Tree power (mW)
+   * - T0
+     - release 1.4's RTL and flow, synthesis and layout at 11.111 ns
+     - +1.091 / 0
+     - tone pipeline, derotation product
+     - 41,140
+     - 46.4%
+     - 285
+     - 9 to 12
+     - 3.69
+     - 8.87
+   * - T1
+     - as T0, repair keeping 0.3 ns of setup in hand
+     - +1.014 / 0
+     - tone pipeline, LMS update product
+     - 41,140
+     - 46.3%
+     - 295
+     - 9 to 12
+     - 3.71
+     - 8.87
+   * - T2
+     - as T0, synthesis at high effort
+     - +1.002 / 0
+     - tone pipeline, LMS update product
+     - 39,729
+     - 46.3%
+     - 279
+     - 7 to 9
+     - 3.33
+     - 8.11
+   * - T3
+     - as T0, synthesis for 12.5 ns
+     - +0.689 / 0
+     - demapper link, from ``dm_ready``
+     - 38,716
+     - 46.5%
+     - 208
+     - 8 to 11
+     - 3.47
+     - 8.09
+   * - T4
+     - as T0, gates copied over 800 um or 400 registers (was 500 um or 250)
+     - +1.039 / 0
+     - tone pipeline, derotation product
+     - 41,140
+     - 46.3%
+     - 122
+     - 8 to 9
+     - 3.56
+     - 8.28
+   * - T5
+     - synthesis for 12.5 ns at high effort
+     - +1.050 / 0
+     - tone pipeline, derotation product
+     - 36,684
+     - 46.8%
+     - 418
+     - 8 to 11
+     - 3.43
+     - 8.47
+   * - T6 (R20)
+     - synthesis for 12.5 ns, gates copied as in T4
+     - +0.835 / 0
+     - slope estimator, ``sum_kk``
+     - 38,716
+     - 46.6%
+     - 215
+     - 8 to 10
+     - 3.16
+     - 7.89
+   * - T7
+     - as T5, gates copied as in T4
+     - +0.965 / 0
+     - tone pipeline, derotation product
+     - 36,684
+     - 46.7%
+     - 648
+     - 8 to 12
+     - 3.57
+     - 9.31
+   * - T8
+     - as T2, gates copied as in T4
+     - +0.889 / 0
+     - tone pipeline, LMS update product
+     - 39,729
+     - 46.3%
+     - 347
+     - 8 to 10
+     - 3.99
+     - 8.49
+
+.. list-table:: Sign-off runs on trial layouts (``signoff run --only``)
+   :header-rows: 1
+
+   * - Run
+     - Layout, grade
+     - Setup / hold (ns)
+     - Skew, ss (ns)
+     - Mean arrival, ss (ns)
+     - Workload power (mW)
+   * - Z1
+     - T0 routed, 90 MHz
+     - +1.086 / +0.089
+     - 0.248
+     - 3.593
+     - 80.12
+   * - Z2
+     - T0 routed, 80 MHz
+     - +2.096 / +0.089
+     - not run
+     - not run
+     - 78.84
+   * - Z3
+     - T3 routed, 90 MHz
+     - +0.669 / +0.101
+     - 0.314
+     - 3.395
+     - 79.43
+   * - Z4
+     - T6 routed, 90 MHz
+     - +0.921 / +0.096
+     - 0.245
+     - 3.065
+     - 79.36
+
+Every trial met 11.111 ns at the global route with at least 0.69 ns in
+hand, and no trial left a negative endpoint, so no RTL change and no
+deliberate skew was needed. The settings move the result less than the
+tree builder does: the same netlist and tree settings gave trees of 8 to
+12 cells below the pin and 3.16 to 3.99 ns of mean arrival (T6 to T8), and
+the hold buffers followed the tree (122 to 648).
+
+Synthesis for 11.111 ns (T0) spends its spare time on area, 6% more cells
+than for 12.5 ns (T3), and bought 0.4 ns of slack that sign-off did not
+need; the extra cells cost 0.7 mW at 90 MHz (Z1 against Z3). High effort
+(T2, T5) took 3.5% and 5% of the cells away, but its netlists gave deeper
+or wider trees once the copies changed (T7, T8). A repair margin of
+0.3 ns (T1) changed little, because the slack of T0 comes from synthesis,
+so the 0.6 ns margin of release 1.4 stays. Larger groups of registers
+below each copy of a gate (T4) gave the paths between copies more shared
+tree: the derotation path's common point moved from the root (0.52 ns) to
+1.83 ns, and the derates took 0.16 ns of it where they took 0.30 ns. The
+tree was two cells shallower, with 122 hold buffers where T0 had 285.
+
+Layout R20 is trial T6: synthesis for 12.5 ns, as release 1.4's netlist,
+and the copies of T4. T3's netlist alone gave a tree whose registers saw
+the clock over 0.314 ns at sign-off (Z3), past the 0.30 ns that the release
+allows, while T6's tree gave 0.245 ns at the shallowest arrival of any
+trial, 3.065 ns (Z4).
+
 Repair after the tree
 ---------------------
 

@@ -12,9 +12,11 @@ export CLK1_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_16
 
 # Clock gates whose registers span more than CLOCK_GATE_SPAN um, or number
 # more than CLOCK_GATE_SINKS, are copied once for each group of registers
-# before the tree is built.
-export CLOCK_GATE_SPAN = 500
-export CLOCK_GATE_SINKS = 250
+# before the tree is built. Fewer, larger groups than release 1.4's (500 um,
+# 250 registers) leave more of each critical path below one copy, where the
+# derates take less of the clock, and gave a shallower tree (trial T4).
+export CLOCK_GATE_SPAN = 800
+export CLOCK_GATE_SINKS = 400
 
 # After the tree, every leaf whose registers see the clock more than
 # CLOCK_TRIM_WINDOW ns before the latest leaf gets a buffer ahead of it, so

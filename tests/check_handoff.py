@@ -740,14 +740,11 @@ def check_scan(netlist, description):
 
 
 def check_signoff(paths, grades, def_file, gds_file):
-    """The first report is the run whose extraction the views carry. A later grade's is checked when it exists."""
+    """The first report is the run whose extraction the views carry. Every grade's run must be there."""
     for number, (path, grade) in enumerate(zip(paths, grades)):
         label = f"sign-off {grade}"
         if not path.is_file():
-            if number == 0:
-                report(False, f"{label}: no report at {path}, the extraction has not run")
-            else:
-                print(f"{label}: no report at {path}, so only the other grades' runs are checked")
+            report(False, f"{label}: no report at {path}, the grade's sign-off has not run")
             continue
         result = json.loads(path.read_text())
         report(result.get("name") == grade, f"{label}: {path} is the report of {result.get('name')}")
@@ -823,8 +820,8 @@ def main():
     views = arguments.views
     design = arguments.design
     grades = [path.name.removesuffix(".limits.toml") for path in arguments.grade_limits]
-    if len(arguments.signoff_report) > len(grades):
-        parser.error("more sign-off reports than grades")
+    if len(arguments.signoff_report) != len(grades):
+        parser.error("give one sign-off report for each grade, in the order of --grade-limits")
 
     # files
     expected = [f"gds/{design}.gds", f"lef/{design}.lef", f"netlist/{design}.v", f"scan/{design}_chains.txt"]
