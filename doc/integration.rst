@@ -29,16 +29,14 @@ Views
 -----
 
 You build the views from the project's root with ``make handoff``, after
-``make final`` and a sign-off run of the 80 MHz grade (``tavira_tr``) on
-the final layout. A release takes them from a whole run, and while you work
+``make final`` and the sign-off runs of both grades on the final layout. A release takes them from a whole run, and while you work
 the parasitics check alone will do. They are written to
 ``build/handoff/views/`` and are not kept in the repository. Every view
 comes from the final database (``6_final.odb``), the DEF written from it
 (``build/flow/tavira_tr.final.def``, which keeps the keep-out's routing
 obstructions) and the extraction of the sign-off run on that DEF, so they
 all describe one layout. The 90 MHz grade's run (``tavira_tr_90``) extracts
-the same DEF to the same SPEF, and its report is checked too when it is
-there.
+the same DEF to the same SPEF, and the check needs its report as well.
 
 .. list-table::
    :header-rows: 1
