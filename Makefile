@@ -456,11 +456,16 @@ floorplan-final: $(PLACED_DEF) $(FLOORPLAN_DEF) $(FINAL_DEF)
 ci-equivalence: $(PLACED_NETLIST) $(SYNTH_DIR)/$(DESIGN).v
 	$(RUN_EQUIVALENCE)
 
-# Early sign-off of the placed layout at both speed grades
+# Early sign-off of the placed layout at both speed grades, side by side
+# since each spends most of its time on one core
 ci-early: $(PLACED_DEF)
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early || status=1; \
-	signoff run signoff/$(DESIGN)_90.toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early_90 || status=1; \
+	@echo "Early sign-off of both grades, logs in $(BUILD_FLOW)/signoff_early.log and $(BUILD_FLOW)/signoff_early_90.log"
+	@signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early \
+	  > $(BUILD_FLOW)/signoff_early.log 2>&1 & first=$$!; \
+	signoff run signoff/$(DESIGN)_90.toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early_90 \
+	  > $(BUILD_FLOW)/signoff_early_90.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	cat $(BUILD_FLOW)/signoff_early.log $(BUILD_FLOW)/signoff_early_90.log; \
 	exit $$status
 
 # Layout picture
