@@ -266,6 +266,22 @@ def insertion_delay(liberty, clock):
     return shortest, longest
 
 
+def input_hold(liberty, clock):
+    """Largest hold constraint over the input ports of a clock, with its port and the smallest of that port's table."""
+    worst = None
+    for pin, direction in liberty["pins"].items():
+        if direction != "input":
+            continue
+        for timing in timing_groups(liberty["groups"][pin]):
+            if f'related_pin : "{clock}"' not in timing or "timing_type : hold_rising" not in timing:
+                continue
+            values = [float(value) for table in re.findall(r"values\(([^;]*)\);", timing, re.S)
+                      for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", table)]
+            if values and (worst is None or max(values) > worst[1]):
+                worst = (pin, max(values), min(values))
+    return worst
+
+
 def corner_conditions(corner):
     """Temperature and voltage in a corner's name, such as ff_n40C_1v95."""
     match = re.fullmatch(r"\w\w_(n?)(\d+)C_(\d)v(\d+)", corner)
@@ -495,6 +511,10 @@ def check_liberty(views, design, corners, ports):
             if report(shortest is not None and longest is not None,
                       f"Liberty {corner}: {clock} has its clock tree paths"):
                 print(f"Liberty {corner}: {clock} insertion delay {shortest:.2f} to {longest:.2f} ns")
+            hold = input_hold(liberty, clock)
+            if hold:
+                print(f"Liberty {corner}: {clock} inputs need up to {hold[1]:.3f} ns of hold after the edge "
+                      f"({hold[0]}, {hold[2]:.3f} to {hold[1]:.3f} ns over its tables of data and clock slew)")
 
     # A view written with several corners loaded takes the slow clock-to-output.
     ranked = sorted(outputs, key=lambda corner: corner_conditions(corner)[1])
