@@ -1291,9 +1291,10 @@ with each gate at its workload duty at 90 MHz from run Z1's activity.
 Every trial met 11.111 ns at the global route with at least 0.69 ns in
 hand, and no trial left a negative endpoint, so no RTL change and no
 deliberate skew was needed. The settings move the result less than the
-tree builder does: the same netlist and tree settings gave trees of 8 to
-12 cells below the pin and 3.16 to 3.99 ns of mean arrival (T6 to T8), and
-the hold buffers followed the tree (122 to 648).
+tree builder does: the same tree settings on three netlists of the one RTL
+gave trees of 8 to 12 cells below the pin and 3.16 to 3.99 ns of mean
+arrival (T6 to T8), and the hold buffers followed the tree (122 to 648 over
+all trials).
 
 Synthesis for 11.111 ns (T0) spends its spare time on area, 6% more cells
 than for 12.5 ns (T3), and bought 0.4 ns of slack that sign-off did not

@@ -224,33 +224,44 @@ floorplan check holds every layout to them.
      - 515.78 to 1,405.22
      - ``afe_clk`` for chain 0, otherwise ``core_clk``
 
-The block was signed off to the budgets below, in two modes. Each budget is
-an external delay on the port, counted from the mean clock arrival at the
-block's registers. Your side must fit into the budget, and the block meets
-the rest of the period. Every input is driven by ``sky130_fd_sc_hd__buf_4``
-and every output sees 20 fF.
+The block was signed off to the budgets below, in two modes and at both
+speed grades. Each budget is an external delay on the port, counted from the
+mean clock arrival at the block's registers. Your side must fit into the
+budget, and the block meets the rest of the period. Every input is driven by
+``sky130_fd_sc_hd__buf_4`` and every output sees 20 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - ``func``, input and output delay (ns)
+     - ``func`` at 80 MHz, input and output delay (ns)
+     - ``func`` at 90 MHz, input and output delay (ns)
      - ``shift``, input and output delay (ns)
    * - ``afe_*``
+     - 26.0 of 56.612
      - 26.0 of 56.612
      - 10.0 of 50
    * - ``fft_*``
      - 5.0 of 12.5
+     - 4.444 of 11.111
      - 10.0 of 50
    * - ``dm_*``
      - 6.25 of 12.5
+     - 5.556 of 11.111
      - 10.0 of 50
-   * - ``scan_*``
-     - 5.0 of the chain's clock period
+   * - ``scan_*`` on ``core_clk`` (chains 1 and up, ``scan_en``,
+       ``scan_mode``)
+     - 5.0 of 12.5
+     - 4.444 of 11.111
+     - 10.0 of 50
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 22.64 of 56.612
+     - 22.64 of 56.612
      - 10.0 of 50
    * - ``afe_rst_n``, ``core_rst_n``
      - no input delay, at most 12.5 inside the block
-     - the same
+     - no input delay, at most 11.111 inside the block
+     - as in ``func``
 
 ``func`` holds ``scan_en`` and ``scan_mode`` low, and ``shift`` holds both
 high with both clocks at 20 MHz. The Liberty views are written in ``func``.

@@ -7,15 +7,74 @@ each FFT tone with one complex coefficient adapted by decision-directed LMS,
 estimates the sampling-clock drift from the phase change of the coefficient
 updates, and closes a second-order loop back to the NCO. It is one flat
 level, `tavira_tr`, of about 39,000 cells and eight SRAM macros in sky130hd
-at an 80 MHz core clock, on a die of 3,072.80 x 1,920.32 um.
+at an 80 MHz core clock, with a 90 MHz speed grade on the same layout, on a
+die of 3,072.80 x 1,920.32 um.
 
-![Routed layout R19 with its signal wires hidden](runs/tavira_tr_routed.png)
+![Routed layout R20 with its signal wires hidden](runs/tavira_tr_routed.png)
 
-*Layout R19, drawn by `make picture-routed` from the final DEF: the SRAM
-macros, logic cells and decap, the 41 clusters of spare cells, the met4 and
+*Layout R20, drawn by `make picture-routed` from the final DEF: the SRAM
+macros, logic cells and decap, the 44 clusters of spare cells, the met4 and
 met5 supply straps, the signal and supply pins on each edge, and the
 keep-out in the north-east corner. `runs/tavira_tr_clock.png`, drawn by
 `make picture-clock`, shows its `core_clk` tree by level.*
+
+## Release 1.5
+
+**Release 1.5** is commit the commit that the release record names, layout R20. It adds a 90 MHz speed
+grade to the 80 MHz one, with the function, ports, outline, macros and pins
+of release 1.4, and the block bench passes its twelve cases unchanged on
+it. One layout serves both grades, and each grade has its own sign-off
+configuration and its own constraints views:
+
+| Grade | Configuration | `core_clk` | FFT link | Demapper link | Scan ports in `func` | Verdict on R20 |
+|---|---|---|---|---|---|---|
+| 80 MHz | `signoff/tavira_tr.toml` | 12.5 ns | 5.0 ns | 6.25 ns | 5.0 ns (chain 0: 22.64 ns) | **SIGNOFF PASS** (runs W21 and W22) |
+| 90 MHz | `signoff/tavira_tr_90.toml` | 11.111 ns | 4.444 ns | 5.556 ns | 4.444 ns (chain 0: 22.64 ns) | **SIGNOFF PASS** (runs W21 and W22) |
+
+* The constraints take the core period as their one parameter
+  (`CORE_PERIOD`), and every core budget is a share of it (*Tavira-TR
+  specification*, section Speed grades). Each grade's configuration gives
+  the period to both modes.
+* R20 is built at 11.111 ns. Synthesis builds for 12.5 ns, as in release
+  1.4, and repair in the layout closes the faster period. Clock gates are
+  copied only over 800 um or 400 registers, so that more critical paths
+  start and end below one copy of a gate.
+* `make signoff` builds R20 once and runs the whole sign-off at both
+  grades. The hand-off views carry both grades' SDC with the period written
+  in, and one set of timing models, which are the same for both grades.
+
+The plan, the trials T0 to T8 and the short sign-off runs Z1 to Z4 that
+chose this layout are in *Tavira-TR implementation*, section Speed grade.
+No RTL change was needed: every trial met 11.111 ns at the global route
+with 0.69 ns or more in hand. R20 carries the spare-cell pool (660 cells
+in 44 clusters, `runs/spare_cells.rst`) and its DEF hash stands in
+`runs/base_layout.sha256`. The metal-only ECO stage (`make eco`) and its
+check stay for the next change of function; they were not run on R20,
+which needs no ECO, and no violation was left for an ECO to fix.
+
+Run W21, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+d2e7bb0, built R20 and gave **SIGNOFF PASS** at both grades, passed every
+project step and wrote both grades' figures into `runs/signoff.csv`. Run W22, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit, is the release run; its result is in the release record.
+`runs/release_1_5.rst` is the release record. The figures below are
+W21's.
+
+| Figure | R19 (release 1.4, W19) | R20 at 80 MHz (W21) | R20 at 90 MHz (W21) |
+|---|---|---|---|
+| Setup slack at ss_100C_1v60 | +0.883 ns at 12.5 ns (-0.506 ns at 11.111 ns) | +1.848 ns | +0.921 ns |
+| Hold slack at ff_n40C_1v95 | +0.099 ns | +0.096 ns | +0.096 ns |
+| Setup slack in shift, ss | +5.24 ns | +7.43 ns | +6.04 ns |
+| `core_clk` mean arrival at the registers, ss / tt / ff | 3.56 / 2.00 / 1.34 ns | 3.06 / 1.72 / 1.15 ns | the same |
+| `afe_clk` mean arrival, ss | 1.79 ns | 2.37 ns | the same |
+| Skew of `core_clk`, ss (spread of the registers' arrivals) | 0.285 ns | 0.245 ns | the same |
+| Port registers from the mean arrival, ss | 0.115 ns | 0.127 ns | the same |
+| Workload power | 77.94 mW | 78.22 mW | 79.36 mW |
+| of it in the macros (Liberty, and the specification's 42 mW) | 49.13 mW (7.13 + 42) | 49.13 mW (7.13 + 42) | 49.23 mW (7.23 + 42) |
+| of it in the clock tree | 7.78 mW | 7.21 mW | 7.70 mW |
+| of it in the registers, the logic and leakage | 9.29, 11.74 and 0.13 mW | 9.26, 12.61 and 0.13 mW | 9.64, 12.79 and 0.13 mW |
+| Cells after synthesis, logic cells, placed cells | 38,708, 38,178, 54,763 | 38,708, 38,178, 62,124 | the same |
+| Clock buffers and gates, hold buffers | 611 and 95, 436 | 653 and 82, 215 | the same |
+| Utilization, wire | 45.96%, 2,436,135 um | 46.40%, 2,500,966 um | the same |
+| Static drop, worst rail | 0.68% | 0.68% | 0.69% |
 
 ## Release 1.4
 
@@ -110,7 +169,7 @@ and listed in `signoff/pending` as the project's own rows:
 
 ## Earlier releases
 
-You rebuild release 1.4 with `git checkout 897a323` and `make signoff`.
+You rebuild release 1.4 (layout R19, 80 MHz only) with `git checkout 897a323` and `make signoff`.
 
 **Release 1.3** is commit 8ccb655, layouts R16 and R17. R16 rebuilt
 release 1.2's RTL with a pool of 690 spare cells, and R17, its metal-only
