@@ -57,7 +57,8 @@ the same DEF to the same SPEF, and the check needs its report as well.
        ``_ff_n40C_1v95``
      - a timing model of the routed block, written in one session a
        corner with only that corner's libraries loaded. The models written
-       with either grade's functional SDC are the same, so they serve both
+       with either grade's functional SDC are the same to within the last
+       printed digit, so they serve both
        grades.
    * - Netlist
      - ``netlist/tavira_tr.v``
@@ -92,8 +93,8 @@ direction, the LEF's size and the GDS's extent equal the die, the keep-out
 corner is free in the LEF and in the GDS, the GDS has as many shapes as the
 signed-off GDS in every cell and on every layer, the scan chain
 description gives the chains of the netlist view flop for flop, each
-Liberty view was written at its own corner and equals the models written
-with each grade's SDC, each grade's SDC views give its own core period,
+Liberty view was written at its own corner and equals, to within 0.001 in
+each value, the models written with each grade's SDC, each grade's SDC views give its own core period,
 port budgets and one-period bounds without reading the environment, and
 the sign-off reports were made on the same DEF. ``make handoff-fault`` runs
 the check on bad copies of the views, and each must fail on its own item.

@@ -724,24 +724,55 @@ def check_sdc(views, grade_limits, ports, design):
                    + (f", not {', '.join(others[:6])}" if others else ""))
 
 
+NUMBER = re.compile(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?")
+MODEL_TOLERANCE = 0.001
+
+
+def model_difference(first, second):
+    """Largest difference between two models that differ only in their numbers, or None if their text differs.
+    The timer rounds each value to its last printed digit, so one model written twice can differ there."""
+    if len(first) != len(second):
+        return None
+    largest = 0.0
+    for left, right in zip(first, second):
+        if left == right:
+            continue
+        if NUMBER.sub("#", left) != NUMBER.sub("#", right):
+            return None
+        left_numbers = [float(value) for value in NUMBER.findall(left)]
+        right_numbers = [float(value) for value in NUMBER.findall(right)]
+        largest = max([largest] + [abs(a - b) for a, b in zip(left_numbers, right_numbers)])
+    return largest
+
+
 def check_grade_models(views, design, corners, model_dir, grades):
     """The grades' timing models, each written with its own functional SDC, against the one view of a corner."""
     for corner in corners:
         view = views / f"lib/{design}_{corner}.lib"
         shipped = view.read_text().splitlines()
         different = []
+        rounded = []
         for grade in grades:
             path = model_dir / grade / f"{design}_{corner}.lib"
             if not path.is_file():
                 different.append(f"{grade} has no model at {path}")
                 continue
             model = path.read_text().splitlines()
-            if model != shipped:
-                changed = [line for line in difflib.unified_diff(shipped, model, lineterm="", n=0)
-                           if line[:1] in "+-" and line[:3] not in ("+++", "---")]
-                different.append(f"{grade}'s differs on {len(changed)} lines, first {changed[0].strip()!r}")
+            if model == shipped:
+                continue
+            changed = [line for line in difflib.unified_diff(shipped, model, lineterm="", n=0)
+                       if line[:1] in "+-" and line[:3] not in ("+++", "---")]
+            largest = model_difference(shipped, model)
+            if largest is not None and largest <= MODEL_TOLERANCE:
+                rounded.append(f"{grade}'s on {len(changed) // 2} lines by up to {largest:g}")
+            else:
+                different.append(f"{grade}'s differs on {len(changed)} lines"
+                                 + (f" by up to {largest:g}" if largest is not None else " in its text")
+                                 + f", first {changed[0].strip()!r}")
         report(not different, f"Liberty {corner}: one model serves the grades {', '.join(grades)}, every one equal to "
-               f"the view, {len(shipped)} lines" + (f", but {'; '.join(different)}" if different else ""))
+               f"the view to within {MODEL_TOLERANCE:g} in each value, {len(shipped)} lines"
+               + (f", but {'; '.join(different)}" if different else "")
+               + (f" (rounding: {'; '.join(rounded)})" if rounded else ""))
 
 
 def check_scan(netlist, description):
