@@ -2,28 +2,30 @@ Tavira-TR integration
 =====================
 
 Tavira-TR is a hard block of 3,072.80 x 1,920.32 um in sky130hd, one flat
-level with eight SRAM macros. ``core_clk`` runs it at 80 MHz and
+level with eight SRAM macros. ``core_clk`` runs it at 80 MHz, or at 90 MHz in the faster speed grade, and
 ``afe_clk`` runs its AFE side at 17.664 MHz. Every output leaves a flop and
 every input ends at flops, so no path crosses the block from port to port.
 This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-Release 1.4 (commit 897a323, layout R19) replaces release 1.3 (commit 8ccb655, layout R17)
-with the same function at the ports. R19 is a new base layout, placed and
-routed afresh from the RTL as it stands, with a shallower clock tree and
-with each SRAM port clocked only in the cycles that select it (section
-Clocks). The ports, pins, clocks, modes, memories, outline, floorplan and
-power grid are those of release 1.3. The insertion delay, the input hold,
-the output delays, the power and the scan chains have moved, and the pool
-of spare cells holds 615 cells in 41 clusters.
+Release 1.5 (commit 54967e3, layout R20) replaces release 1.4 (commit
+897a323, layout R19) with the same function, ports, pins, outline, macros
+and power grid, and adds a speed grade: the block is signed off with
+``core_clk`` at 80 MHz (12.5 ns, grade ``tavira_tr``) and at 90 MHz
+(11.111 ns, grade ``tavira_tr_90``) on one layout. The grades differ in the
+core period and in the core port budgets, which are the same shares of it
+(section Ports). R20 is a new base layout, built at 11.111 ns. The
+insertion delay, the input hold, the output delays, the power and the
+pool of spare cells, 660 cells in 44 clusters, have moved.
 
-The figures below are those of layout R19. Sign-off figures come from run
-W19, the whole sign-off of R19 with ``--record`` from a clean checkout,
-whose figures the release run W20 gave again to the last digit, and
-figures read from the views come from the views of R19, built with ``make
-handoff`` in the same checkout from W19's extraction. The run record
-*Release 1.4* gives the runs.
+The figures below are those of layout R20. Sign-off figures come from run
+W21, the whole sign-off of R20 at both grades with ``--record`` from a
+clean checkout, whose figures the release run W22 gave again to the last
+digit, and figures read from the views come from the views of R20, built
+with ``make handoff`` in W22's checkout from its extraction. The run record
+*Release 1.5* gives the runs. Where a figure depends on the grade, both are
+given.
 
 Views
 -----
@@ -136,7 +138,7 @@ to (3,072.80, 1,920.32) in the block's coordinates. It holds the monitor's
 edges. The block has no cell, wire, strap or pin in the corner on any
 layer, and neither the LEF nor the GDS has a shape there.
 
-.. list-table:: The corner in the views of R19
+.. list-table:: The corner in the views of R20
    :header-rows: 1
 
    * - View
@@ -156,7 +158,7 @@ layer, and neither the LEF nor the GDS has a shape there.
        below it on the east edge and 1,289.74 um west of it on the north
        edge.
    * - GDS
-     - all 51 layers, 539 cells flattened
+     - all 51 layers, 532 cells flattened
      - no shape in the corner. The boundary (235/4) is the L-shaped
        footprint of the block.
 
@@ -177,7 +179,7 @@ The check prints these figures on every run, in lines such as
    LEF: keep-out corner from (2902.8, 1750.32) to (3072.8, 1920.32), 170 um square with its halo
    PASS  LEF: no OBS or pin shape in the keep-out corner on any of its 8 layers (li1, met1, met2, met3, met4, met5, nwell, pwell)
    LEF: east-edge signal pins end at y 1405.37, 344.95 um below the corner
-   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 539 cells flattened
+   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 532 cells flattened
 
 so the table can be refreshed from the release run's output.
 
@@ -187,7 +189,7 @@ Ports
 Signal pins are 0.14 um wide on met2 at the north and south edges and
 0.30 um wide on met3 at the west and east edges, and each carries its
 antenna areas in the LEF. Positions are pin centres along the edge, from
-the LEF of R19, where they lie as in R15 and R17. From release 1.4 on, the
+the LEF of R20, where they lie as in R15, R17 and R19. From release 1.4 on, the
 flow fixes every signal pin at its place and shape of release 1.3, and the
 floorplan check holds every layout to them.
 
@@ -287,42 +289,45 @@ block in your own tree's balance.
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``core_clk``
-     - mean arrival at the registers (W19)
-     - 3.56
-     - 2.00
-     - 1.34
+     - mean arrival at the registers (W21, W22)
+     - 3.06
+     - 1.72
+     - 1.15
    * - ``core_clk``
      - shortest to longest path in the Liberty view
-     - 3.13 to 4.91
-     - 1.76 to 2.75
-     - 1.18 to 1.85
+     - 2.77 to 4.59
+     - 1.56 to 2.58
+     - 1.06 to 1.74
    * - ``afe_clk``
-     - mean arrival at the registers (W19)
-     - 1.79
-     - 1.00
-     - 0.67
+     - mean arrival at the registers (W21, W22)
+     - 2.37
+     - 1.33
+     - 0.89
    * - ``afe_clk``
      - shortest to longest path in the Liberty view
-     - 1.61 to 1.66
-     - 0.91 to 0.94
-     - 0.61 to 0.63
+     - 2.12 to 2.31
+     - 1.19 to 1.28
+     - 0.81 to 0.86
 
 The longest ``core_clk`` path ends at the SRAMs' read clocks, which are
 delayed on purpose behind their read-data capture flops. The port
-registers lie within 115 ps of the mean arrival for ``core_clk`` at
-``ss_100C_1v60`` (W19), and the clock-pin slew is at most 111 ps at
-``tt_025C_1v80``. In release 1.3 the ``core_clk`` registers saw the clock
-at 3.65, 2.04 and 1.36 ns.
+registers lie within 127 ps of the mean arrival for ``core_clk`` at
+``ss_100C_1v60`` (W21), and the clock-pin slew is at most 108 ps at
+``tt_025C_1v80``. The tree is the same at both grades. In release 1.4 the
+``core_clk`` registers saw the clock at 3.56, 2.00 and 1.34 ns, and the
+``afe_clk`` registers at 1.79, 1.00 and 0.67 ns.
 
 Because every output leaves a register, its delay includes the insertion
-delay. ``dm_valid`` appears 5.53 ns after the rising edge of ``core_clk``
-at ``ss_100C_1v60`` with 20 fF, 3.00 ns at ``tt_025C_1v80`` and 1.97 ns at
-``ff_n40C_1v95`` (release 1.3: 5.26 ns at ``ss_100C_1v60``). For the same reason an input must be held after the
-edge. The hold constraints of the ``ff_n40C_1v95`` view on ``core_clk``
-inputs reach 1.02 to 1.13 ns over the view's input slews
-(``fft_tone_data[25]``), and 0.34 to 0.51 ns on ``afe_clk`` inputs
-(``afe_data[3]``), unless your tree gives the block's clock pin that much
-of the latency. In release 1.3 they reached 1.15 ns and 0.46 ns.
+delay. ``dm_valid`` appears 4.58 ns after the rising edge of ``core_clk``
+at ``ss_100C_1v60`` with 20 fF, 2.51 ns at ``tt_025C_1v80`` and 1.67 ns at
+``ff_n40C_1v95`` (release 1.4: 5.53 ns at ``ss_100C_1v60``). For the same
+reason an input must be held after the edge. The hold constraints of the
+``ff_n40C_1v95`` view on ``core_clk`` inputs reach 0.78 to 1.06 ns over the
+view's input slews (``fft_tone_config``), and 0.36 to 0.66 ns on
+``afe_clk`` inputs (``afe_data[1]``), unless your tree gives the block's
+clock pin that much of the latency. In release 1.4 they reached 1.13 ns and
+0.51 ns. The hold at the pin is the same at both grades, since the
+views are.
 
 Each SRAM port's clock passes through a clock gate that its select opens,
 so a port's clock pin toggles only in the cycles that use the port: on the
@@ -370,24 +375,34 @@ The static drop budget of 3% per rail is shared with the chip, because the
 drops add. The block may drop 1.5% from its met5 pins to its cells, and your
 grid may drop 1.5% from the chip's supply to those pins.
 
-.. list-table:: Power and static drop, run W19
+.. list-table:: Power and static drop, runs W21 and W22
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 80 MHz grade
+     - 90 MHz grade
    * - Power on the workload run at ``tt_025C_1v80``
-     - 77.9 mW, of which 49.1 mW in the macros and 7.8 mW in the clock
+     - 78.2 mW, of which 49.1 mW in the macros and 7.2 mW in the clock
        network
+     - 79.4 mW, of which 49.2 mW in the macros and 7.7 mW in the clock
+       network
+   * - Limit (the specification's goal)
+     - 82 mW
+     - 88 mW
    * - Leakage
      - 0.13 mW
+     - 0.13 mW
    * - Static drop from the met5 pins, ``VDD``
-     - 0.61% (11.0 mV) at ``u_tone_pipeline.u_err_sram_1``
+     - 0.62% (11.1 mV) at ``u_tone_pipeline.u_err_sram_1``
+     - 0.63% (11.3 mV) at ``u_tone_pipeline.u_err_sram_1``
    * - Static drop from the met5 pins, ``VSS``
-     - 0.68% (12.2 mV) at ``u_tone_pipeline.u_err_sram_1``
+     - 0.68% (12.3 mV) at ``u_tone_pipeline.u_err_sram_1``
+     - 0.69% (12.4 mV) at ``u_tone_pipeline.u_err_sram_1``
    * - Limit for the block
      - 1.5% per rail
+     - 1.5% per rail
 
-The macros' 49.1 mW is their Liberty power, 7.1 mW, the energy that each
+The macros' 49.1 mW at 80 MHz is their Liberty power, 7.1 mW, the energy that each
 clock pin takes at the edges that its gate passes, plus the 6 mW and 3 mW
 per macro that the specification gives, which sign-off adds on top (run
 record *Cells and power by unit, release 1.1*). If you take the
@@ -424,7 +439,7 @@ clocks. In ``shift`` both clocks run at 20 MHz with ``scan_en`` and
 ``scan_mode`` high. Each chain shifts on the rising edge of its clock, and
 its output comes straight from its last flop.
 
-.. list-table:: Chains, layout R19
+.. list-table:: Chains, layout R20
    :header-rows: 1
 
    * - Chain
@@ -441,7 +456,7 @@ its output comes straight from its last flop.
      - ``scan_in[1]`` to ``scan_in[10]``, ``scan_out[1]`` to
        ``scan_out[10]``
 
-The 82 spare scan flops of R19 are tied low and belong to no chain.
+The 88 spare scan flops of R20 are tied low and belong to no chain.
 
 The hand-off carries every chain flop by flop in
 ``scan/tavira_tr_chains.txt``, traced from the netlist view. Take the
@@ -452,7 +467,7 @@ chain, and its flops follow one a line in shift order, from the flop fed by
 those of the netlist view without the Verilog escape character, and lines
 that begin with ``#`` are comments. A flop that holds the complement of the
 bit shifted in would be marked ``inverted``, and a chain whose output is
-inverted would be marked ``inverting`` on its first line. No chain of R19
+inverted would be marked ``inverting`` on its first line. No chain of R20
 inverts.
 
 ``scan_mode`` bypasses both reset synchronizers, so the reset ports clear
@@ -491,7 +506,7 @@ port accepts a transfer while the logic behind it is in reset.
 Spare cells
 -----------
 
-The block carries 615 spare cells in 41 clusters of 15 over its logic
+The block carries 660 spare cells in 44 clusters of 15 over its logic
 (*Tavira-TR implementation*, section Spare cells), so that you can ask for
 a later change of function in metal alone. Each cluster holds two
 ``inv_2``, two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``,
@@ -500,8 +515,8 @@ scan flops ``sdfrtp_1`` and a tie cell. Every input is tied low by the
 cluster's tie cell, the outputs are open, and the flops' clocks are tied,
 so the pool draws leakage only. The table of every spare, with its master,
 place and cluster, is the run record *Spare cells*
-(``runs/spare_cells.rst``), written from R19's DEF by
-``scripts/spare_table.py``. R19 uses none of them.
+(``runs/spare_cells.rst``), written from R20's DEF by
+``scripts/spare_table.py``. R20 uses none of them.
 
 A metal-only change keeps every layer below ``mcon`` as it is. The project's
 ECO check compares those layers of the GDS and the placed components of

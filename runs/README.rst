@@ -579,14 +579,74 @@ the keep-out.
      - 0
      - 46.0%
      - ``release_1_4.rst``
+   * - T0 to T8
+     - working trees between 61324c2 and d2e7bb0
+     - speed grade trials of release 1.5 at 11.111 ns: synthesis, the tree
+       and the global route, each in a copy of the working tree or a
+       layout variant of its own
+     - 0 (+0.689 to +1.091)
+     - 0
+     - 
+     - 
+     - 
+     - 46.3% to 46.8%
+     - ``release_1_5.rst``
+   * - Z1 to Z4
+     - working trees between 61324c2 and d2e7bb0
+     - ``signoff run --only`` on the routed trials T0 (Z1 at 90 MHz, Z2 at
+       80 MHz), T3 (Z3) and T6 (Z4): slack, clocks, constraints and power
+     - 0 (+0.669 to +2.096)
+     - 0
+     - +0.089 to +0.101
+     - 
+     - not run
+     - 
+     - ``release_1_5.rst``
+   * - R20
+     - d2e7bb0
+     - base layout of both speed grades, built at 11.111 ns from a netlist
+       synthesized for 12.5 ns, clock gates copied over 800 um or 400
+       registers, to GDS
+     - 0 (+0.921 at 11.111 ns, +1.848 at 12.5 ns)
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 46.4%
+     - ``release_1_5.rst``
+   * - W21
+     - d2e7bb0
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R20 in a clean clone,
+       SIGNOFF PASS at both grades, 13 of 13 project steps; hand-off views
+       with 1 failed item under d2e7bb0's check, 0 under 54967e3's
+     - 0 (+0.921 at 11.111 ns, +1.848 at 12.5 ns)
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 46.4%
+     - ``release_1_5.rst``
+   * - W22
+     - 54967e3
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.5, R20 built at its recorded hash, SIGNOFF PASS with the
+       release bars at both grades, 13 of 13 project steps, hand-off views
+       and their 16 bad copies
+     - 0 (+0.921 at 11.111 ns, +1.848 at 12.5 ns)
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 46.4%
+     - ``release_1_5.rst``
    * - CI
      - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f,
-       040ac03, aae74da, 897a323
+       040ac03, aae74da, 897a323, 04e5212, 54967e3
      - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
        8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
        10 passed; 10 passed; 12 passed; 12 passed; 12 passed; 15 passed and
        1 failed on the proofs' missing clock gate model; 16 passed; 16
-       passed
+       passed; 16 passed; 16 passed (11 min 48 s)
      - 
      - 
      - 
@@ -600,16 +660,18 @@ figures that later whole runs are compared with. Run W1 wrote it, run W2R
 renewed it from R6 with the checks that give those figures, run W4 wrote it
 again from R8, run W5 renewed it from R9, run W8 wrote it from R13,
 the layout of release 1.1, run W11 from R15, the layout of release 1.2,
-run W14 from R16, run W18 from R18 and run W19 from R19, the layout of
-release 1.4. The messages of commits b111038 and 040ac03 call the short
+run W14 from R16, run W18 from R18, run W19 from R19, the layout of
+release 1.4, and run W21 from R20, the layout of release 1.5, with the
+figures of both speed grades under their names ``tavira_tr`` and
+``tavira_tr_90``. The messages of commits b111038 and 040ac03 call the short
 sign-off runs of release 1.4 Q1 to Q5; the records name them Y1 to Y4,
 since Q1 to Q15 name earlier runs.
 
 Runs Q1 to Q3 are short sign-off runs on R1, R3 and R4 with ``--only``,
-described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R19
+described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R20
 with its signal wires hidden: the macros, the logic cells, the decap, the
 spare clusters, the met4 and met5 supply straps, the pins on each edge and
-the keep-out, with a legend drawn in. ``tavira_tr_clock.png`` shows R19's
+the keep-out, with a legend drawn in. ``tavira_tr_clock.png`` shows R20's
 ``core_clk`` tree by level over the floorplan. ``tavira_tr_base.png`` and
 ``tavira_tr_eco.png`` show layout R16 with its clusters and the ECO of R17,
 as release 1.3 recorded them.

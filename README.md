@@ -20,7 +20,7 @@ keep-out in the north-east corner. `runs/tavira_tr_clock.png`, drawn by
 
 ## Release 1.5
 
-**Release 1.5** is commit the commit that the release record names, layout R20. It adds a 90 MHz speed
+**Release 1.5** is commit 54967e3, layout R20. It adds a 90 MHz speed
 grade to the 80 MHz one, with the function, ports, outline, macros and pins
 of release 1.4, and the block bench passes its twelve cases unchanged on
 it. One layout serves both grades, and each grade has its own sign-off
@@ -54,9 +54,19 @@ which needs no ECO, and no violation was left for an ECO to fix.
 
 Run W21, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
 d2e7bb0, built R20 and gave **SIGNOFF PASS** at both grades, passed every
-project step and wrote both grades' figures into `runs/signoff.csv`. Run W22, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit, is the release run; its result is in the release record.
-`runs/release_1_5.rst` is the release record. The figures below are
-W21's.
+project step and wrote both grades' figures into `runs/signoff.csv`. Run W22, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+54967e3, built R20 from the committed files at its recorded hash and gave
+**SIGNOFF PASS** with the release bars at both grades (29 passed and 5 with
+nothing to judge, each), with 13 of 13 project steps, in 1 h 45 min; every
+figure of its reports equals W21's. Its clone had no locked files beside
+it, so sign-off's lock check had nothing to compare there; with them put
+beside it afterwards, `signoff lock` passed. In the same clone `make
+handoff` gave 0 failed and `make handoff-fault` failed on all 16 bad
+views. CI passed 16 of 16 steps on 54967e3 in 11 min 48 s.
+`runs/release_1_5.rst` is the release record, with the trials, the ten
+worst paths of R19 and R20 at 11.111 ns and what failed or stayed open.
+The figures below are W21's, which W22 gave again. You rebuild release 1.5
+with `git checkout 54967e3` and `make signoff`.
 
 | Figure | R19 (release 1.4, W19) | R20 at 80 MHz (W21) | R20 at 90 MHz (W21) |
 |---|---|---|---|
@@ -76,7 +86,48 @@ W21's.
 | Utilization, wire | 45.96%, 2,436,135 um | 46.40%, 2,500,966 um | the same |
 | Static drop, worst rail | 0.68% | 0.68% | 0.69% |
 
-## Release 1.4
+**Closed:** the 90 MHz speed grade on the layout of the 80 MHz grade, with
+both grades' constraints from one set of files, both signed off on R20
+with `--record` (run W21) and with the release bars (run W22); the hand-off views of both grades with their
+check and bad views; CI's early sign-off of both grades; the clock tree
+power goal of release 1.4 (7.21 mW at 80 MHz against 7.5 mW). **Open:**
+the mean `core_clk` arrival (3.06 ns against release 1.4's goal of 2.8 ns),
+the hold that the inputs need at the fast corner (see `signoff/pending`),
+and the two cell targets of the estimator, which stand in `signoff/pending`
+as the project's own rows, outside sign-off's checks. The known
+limitations are listed below.
+
+| Target | Limit, 80 MHz / 90 MHz | Measured on R20 at 80 MHz (W21) | Measured on R20 at 90 MHz (W21) |
+|---|---|---|---|
+| Core clock, setup at ss_100C_1v60, extracted, 5% derates | 12.5 ns / 11.111 ns | +1.848 ns slack | +0.921 ns slack (R19: -0.506 ns) |
+| Hold at ff_n40C_1v95, both modes | 0 ns | +0.096 ns slack | +0.096 ns slack |
+| Scan shift mode (20 MHz), setup | 50 ns | +7.43 ns slack | +6.04 ns slack |
+| Port budgets (AFE 26 ns; FFT, core scan 40% and demapper 50% of the period; chain 0 40% of the AFE period; 10 ns in shift), `buf_4` drivers, 20 fF loads | met in every mode and corner | slack and electrical checks pass | slack and electrical checks pass |
+| Input FIFO pointers and asynchronous resets | one core period, 12.5 / 11.111 ns | constrained check passes | constrained check passes |
+| Static IR drop per rail, from the met5 pins | 1.5% (the block's share of 3%) | 0.62% VDD, 0.68% VSS (12.3 mV) | 0.63% VDD, 0.69% VSS (12.4 mV) |
+| DRC, LVS, antennas, router | clean | 0 markers, clean, clean, 0 | the same GDS: 0, clean, clean |
+| Signal layers | met1 to met4, met5 for supply | routing check passes | routing check passes |
+| Skew of `core_clk` at ss, spread of the registers' arrivals | 0.30 ns (release goal) | 0.245 ns | the same tree |
+| Port registers from mean clock arrival | 500 ps | 127 ps | 127 ps |
+| Clock-pin slew at tt_025C_1v80 | 150 ps | 108 ps | 108 ps |
+| SRAM read-data capture clock no later than `clk1`, with derates | 0 ns | 1.04 ns early (slow), 0.38 ns early (fast) | layout check, grade-free |
+| RC correlation, 500 worst endpoints | 4% and 1% of 11.111 ns: 0.444 ns worst, 0.111 ns median | judged at 90 MHz | 0.157 ns, 0.032 ns |
+| Stage margins (1.0, 0.5, 0.3, 0.2 ns) | routed WNS above each stage's less its margin | judged at 90 MHz | pass at every stage |
+| Symbol time, 2,048 tones (`symbol_cycles`) | 2,100 cycles | 2,056 | 2,056 |
+| Resampler throughput (`resample_cycles`) | 4,140 cycles | 4,096 | 4,096 |
+| Tone in to equalized tone out | 9 cycles | 8 (bench assertion) | 8 |
+| Last tone to new delay in effect | 36 cycles | 35 (bench assertion on ready) | 35 |
+| Outline, fixed at RTL freeze | 5,900,760 um2, 1.6:1 | 3,072.80 x 1,920.32 um (5,900,759 um2) | the same |
+| Utilization | 48% (release goal) | 46.40% | the same |
+| Scan chains | 700 flops, domains apart | 11 chains: 273 `afe_clk` flops, ten of 515 or 516 `core_clk` flops | the same |
+| Mutants, coverage | 85% and 70%; 90% | 90.0% and 95.0%; 96.5% of lines, 93.0% of branches | the same draw and result |
+| Cells | 74,000 ceiling | 38,708 after synthesis (R19: 38,708), 38,178 logic cells, 62,124 placed, and 660 spares | the same |
+| Workload power | 82 mW / 88 mW (release goals) | 78.22 mW | 79.36 mW |
+| Hold buffers | reported | 215 (R19: 436) | the same |
+
+## Earlier releases
+
+### Release 1.4
 
 **Release 1.4** is commit 897a323, layout R19. Its function is that of
 release 1.3, and the
@@ -167,8 +218,6 @@ and listed in `signoff/pending` as the project's own rows:
   1.13 ns. It follows the clock's arrival at the input registers, 1.34 ns
   at that corner.
 
-## Earlier releases
-
 You rebuild release 1.4 (layout R19, 80 MHz only) with `git checkout 897a323` and `make signoff`.
 
 **Release 1.3** is commit 8ccb655, layouts R16 and R17. R16 rebuilt
@@ -202,48 +251,11 @@ resampler in place of four. You rebuild it with `git checkout 5c7f763` and
 it with `git checkout 30bf9e7` and `make signoff`, and its release run W6 is
 recorded in `runs/release.rst`.
 
-**Closed:** the macro port clock gates and the gates of the loop filter and
-the status unit, with the wrapper bench, the macro select check and their
-bad copies; the regional copies of the clock gates and the trim of early
-leaves; the pins of release 1.3 held in every layout, with their check; the
-new base layout R19 with its spare pool, whose whole sign-off passed with
-`--record` (run W19) and with the release bars (run W20); the hand-off
-views of R19 with their check and bad views. **Open:** the mean `core_clk` arrival (3.56 ns against the
-goal of 2.8 ns), the clock tree's power (7.78 mW against 7.5 mW), the hold
-that the inputs need at the fast corner (1.13 ns against 0.9 ns), and the
-two cell targets of the estimator, which stand in `signoff/pending` as the
-project's own rows, outside sign-off's checks. The known limitations are
-listed below.
-
-| Target | Limit | Measured (R19, run W19) |
-|---|---|---|
-| Core clock, setup at ss_100C_1v60, extracted, 5% derates | 12.5 ns | +0.883 ns slack (release 1.3: +0.629 ns) |
-| Hold at ff_n40C_1v95, both modes | 0 ns | +0.099 ns slack |
-| Scan shift mode (20 MHz), setup | 50 ns | +5.24 ns slack |
-| Port budgets (AFE 26 ns, FFT 5 ns, demapper 6.25 ns, scan 5 ns; 10 ns in shift), `buf_4` drivers, 20 fF loads | met in every mode and corner | slack and electrical checks pass |
-| Input FIFO pointers and asynchronous resets | 12.5 ns | constrained check passes |
-| Static IR drop per rail, from the met5 pins | 1.5% (the block's share of 3%) | 0.61% VDD, 0.68% VSS (12.2 mV) |
-| DRC, LVS, antennas, router | clean | 0 markers, clean, clean, 0 |
-| Signal layers | met1 to met4, met5 for supply | routing check passes |
-| Port registers from mean clock arrival | 500 ps | 115 ps |
-| Clock-pin slew at tt_025C_1v80 | 150 ps | 111 ps |
-| SRAM read-data capture clock no later than `clk1`, with derates | 0 ns | 0.98 ns early (slow), 0.35 ns early (fast) |
-| RC correlation, 500 worst endpoints | 0.5 ns worst, 0.125 ns median | 0.154 ns, 0.031 ns |
-| Stage margins (1.0, 0.5, 0.3, 0.2 ns) | routed WNS above each stage's less its margin | pass at every stage |
-| Symbol time, 2,048 tones (`symbol_cycles`) | 2,100 cycles | 2,056 |
-| Resampler throughput (`resample_cycles`) | 4,140 cycles | 4,096 |
-| Tone in to equalized tone out | 9 cycles | 8 (bench assertion) |
-| Last tone to new delay in effect | 36 cycles | 35 (bench assertion on ready; release 1.1: 33) |
-| Outline, fixed at RTL freeze | 5,900,760 um2, 1.6:1, 45% starting utilization | 3,072.80 x 1,920.32 um (5,900,759 um2) |
-| Scan chains | 700 flops, domains apart | 11 chains: 273 `afe_clk` flops, ten of 515 or 516 `core_clk` flops |
-| Mutants, coverage | 85% and 70%; 90% | 90.0% and 95.0% (run M7; `--seed 2`: 100% and 95.0%); 96.5% of lines, 93.0% of branches |
-| Cells | 74,000 ceiling | 38,708 after synthesis (release 1.3: 38,546), 38,178 logic cells, and 615 spares in the layout |
-| Workload power, logic without the macros | below release 1.1's 34.49 mW | 28.81 mW (77.94 less 49.13 mW of macros; release 1.3: 33.13 mW) |
-
 ## Known limitations
 
-* Every figure through an SRAM macro, the power (77.9 mW on the workload
-  run, 49.1 mW of it in the macros) and the static drop are estimates: the
+* Every figure through an SRAM macro, the power (78.2 mW on the workload
+  run at 80 MHz and 79.4 mW at 90 MHz, 49.1 and 49.2 mW of it in the
+  macros) and the static drop are estimates: the
   SRAMs have typical-only Liberty views, which sign-off derates by 10%.
   The macros' 49.1 mW is Liberty's 7.1 mW, the clock pins' energy of the
   edges that the port gates pass, plus the specification's 6 mW and 3 mW
@@ -261,7 +273,7 @@ listed below.
   listed in `signoff/pending`. Its per-tone parts alone take 10,109 cells at one
   tone a cycle and the specification's widths, and the solve's latency
   sets its multiplier (*Tavira-TR specification*, section Estimator size).
-  The block comes to 38,708 cells against the 37,000 estimate, plus 615
+  The block comes to 38,708 cells against the 37,000 estimate, plus 660
   spare cells in the layout.
 * The workload's symbols are about 2,090 cycles apart, so the estimator's
   power saving on a line with symbols of 20,000 cycles, where its per-tone
@@ -276,17 +288,30 @@ listed below.
   at 3fs/8, and above 0.3 fs no six-tap cubic design keeps the lower band's
   figures (*Tavira-TR specification*, section Farrow resampler). The
   model's line test measures tones up to fs/8 only.
-* The clock reaches the `core_clk` registers 3.56 ns after the pin at
-  ss_100C_1v60 on R19 (1.34 ns at ff_n40C_1v95), against the goal of
-  2.8 ns, and the tree takes 7.78 mW against 7.5 mW (`signoff/pending`).
-  Inputs need hold at the pin at the fast corner unless the chip's tree
-  gives the block's clock pin that latency (*Tavira-TR integration*,
-  section Clocks).
+* The clock reaches the `core_clk` registers 3.06 ns after the pin at
+  ss_100C_1v60 on R20 (1.15 ns at ff_n40C_1v95), against release 1.4's
+  goal of 2.8 ns (`signoff/pending`). Inputs need hold at the pin at the
+  fast corner unless the chip's tree gives the block's clock pin that
+  latency (*Tavira-TR integration*, section Clocks). The `afe_clk`
+  registers see their clock later than on R19, 2.37 ns against 1.79 ns at
+  ss_100C_1v60, which no limit judges.
+* The 90 MHz grade is met by repair in the layout on a netlist that
+  synthesis built for 12.5 ns. Repair at 11.111 ns left 62,124 placed cells
+  against R19's 54,763 (7,361 more inverters, gates and buffers): the
+  logic besides the tree and the registers takes 0.87 mW more of the
+  workload's power at 80 MHz, and the shallower tree 0.57 mW less (runs
+  W19 and W22).
+* The speed grade's trials (T0 to T8) give the tree's power with each
+  gate at its duty on run Z1's workload at 90 MHz, an estimate of the
+  flow's timer.
 * The tree trials' power figures are estimates of the flow's timer with
   each gate at its duty on run W17's workload, and gates that R17 lacks at
   the clock's full rate, so they read high for trials V10 to V12.
 * The decap's effect on the droop within a cycle rests on a charge estimate
   (5.5 nF); sign-off analyses static drop only.
+* The RTL is release 1.4's. In runs W21 and W22 sign-off's mutant draw at
+  both grades left the same four survivors as run M7, each caught by the tests
+  below.
 * Sign-off's own mutant draw on the release 1.4 RTL (run M7) leaves four
   survivors of 50: the delta's overflow mask, which the estimator's unit
   bench catches (`make estimator-bench-fault`); two read ports selected in
@@ -313,11 +338,17 @@ listed below.
   blockages or rows, nor the GDS against the DEF.
 * On R16 the spare clusters lay within 181 um of 99% of the logic cells,
   but the SRAM read-data capture flops and repair buffers beside the
-  macros lay up to 880 um from the nearest cluster. R19 has 41 clusters in
-  place of 46, and their distances were not measured again.
+  macros lay up to 880 um from the nearest cluster. R20 has 44 clusters
+  in place of 46, and their distances were not measured again.
 * The RC table was fitted on trial layout R7 and is held on R15, where a
   refit moved its factors by 0.9 to 1.1%, inside the 2% for which it is
-  kept. It was not refitted on R16, R17, R18 or R19.
+  kept. It was not refitted on R16 to R20; on R20 its RC correlation at
+  11.111 ns read 0.157 ns worst and 0.032 ns median.
+* The hand-off's SDC views still load sign-off's SDC helper for the
+  budgets' reference pin; without it, take the budgets from the integration
+  guide. The hand-off check holds each grade's budgets to 40%, 50% and 40%
+  of the period written in its own code, does not judge the shift mode's
+  port budgets, and needs Python's `tkinter` to run the SDC views.
 * The six merge commits of release 1.0's history keep their default
   messages, which name the folder of a side branch. New messages would give
   every later commit new names, release 1.0's 30bf9e7 and later releases'
@@ -337,15 +368,16 @@ judges every target above. How each tool serves each step is given in
 | `make ci` | the test command: model tests, the sign-off checks of design, bench, coverage and mutants, the estimator's unit bench with its changed copies, the flow through placement with its checks, the equivalence proof of the placed netlist, the early sign-off, scan shift, four-state reset, the proofs of the surviving mutants, the rate clipped scenarios one at a time, the ECO check on its bad copies of a small layout, the wrapper bench and the macro select check with their bad copies |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/flow/` |
 | `make cts`, `make route`, `make final` | clock tree, routing with decap, fill, the final DEF and the GDS |
-| `make eco` | a metal-only ECO of the base layout: the new RTL's synthesis, the plan, the rewiring of spare cells with incremental routing, and the ECO layout's DEF, netlist and GDS in `build/eco/` (not run on R19, whose RTL is the current one) |
-| `make signoff` | the base layout R19 to GDS, the project's own checks and the whole sign-off (`LAYOUT=eco` signs off an ECO layout, with the ECO checks) |
+| `make eco` | a metal-only ECO of the base layout: the new RTL's synthesis, the plan, the rewiring of spare cells with incremental routing, and the ECO layout's DEF, netlist and GDS in `build/eco/` (not run on R19 or R20, whose RTL is the current one) |
+| `make signoff` | the base layout R20 to GDS at 11.111 ns, the project's own checks and the whole sign-off at both grades, 80 MHz (`signoff-run`) and 90 MHz (`signoff-run-90`), one after the other (`LAYOUT=eco` signs off an ECO layout, with the ECO checks) |
 | `make base-check`, `make eco-check`, `make eco-check-fault` | the base DEF against its recorded hash; the layers below `mcon` and the components of an ECO layout against the base; the ECO check on copies with a cell moved, a cell swapped and an li1 shape changed |
 | `make spare-table`, `make picture-eco`, `make eco-paths` | the table of spare cells in `runs/`, the close-up picture of the ECO, and the setup and hold of its endpoints |
 | `make clock-trial TRIAL=NAME TRIAL_SETTINGS=...`, `make clock-tree-report`, `make picture-clock` | a tree trial on the placed design in a layout variant of its own, with the tree report after the tree and the global route; the tree report of the final layout; the picture of its tree by level in `runs/` |
+| `make trial-paths TRIAL=NAME`, `make grt-tree-report` | the worst setup paths of a trial's global route by unit, with cells, logic cells and wire (`TRIAL=base` for the base layout); the base layout's tree at global route |
 | `make macro-gate-bench`, `make macro-gate-bench-fault` | the SRAM wrappers' clock gates against a model of the memory on three seeds, and the same bench on bad copies of the wrappers, each of which must fail |
 | `make select-check`, `make select-check-fault` | the twelve cases with a checker that every macro read select comes with an issued tone, and the backpressure case on the RTL of sign-off's mutant 95, which must fail |
 | `make clip-cases`, `make clip-cases-release`, `make cases-bench` | each rate clipped scenario alone through the block testbench, the same on release 1.2's RTL where each must fail, and the twelve cases in the simulator |
-| `make handoff`, `make handoff-fault` | the views for chip integration with their check, and the check on six bad views |
+| `make handoff`, `make handoff-fault` | the views for chip integration, with both grades' SDC, and their check; the check on sixteen bad views |
 | `make rc-fit`, `make rc-correlation`, `make stage-margins`, `make worst-paths` | the RC table's fit, its checks and the worst setup paths on the sign-off extraction |
 | `make timing`, `make picture`, `make picture-routed` | placed timing report, layout pictures |
 | `make estimator-bench`, `make estimator-bench-fault` | the slope estimator beside release 1.1's on random and directed streams, every solve compared (about 25 s), and the same bench on five changed copies, each of which must fail it |
