@@ -1,6 +1,6 @@
 # Tavira-TR sign-off configuration, 80 MHz speed grade
 
-include = ["signoff/tavira_tr.limits.toml", "signoff/tavira_tr_layout.toml"]
+include = ["signoff/tavira_tr.limits.toml", "signoff/tavira_tr_design.toml", "signoff/tavira_tr_layout.toml"]
 
 # functional mode at the grade's core period
 [[mode]]
