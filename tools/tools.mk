@@ -35,7 +35,7 @@ RUN_SYNTHESIS = env DESIGN_NAME=$(DESIGN) \
 CTS_TOOL_ARGS = -max_skew 0.3 -max_sink_slew 0.25 -no_tree_balance
 
 RUN_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
 	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	NUM_CORES=$(TOOL_THREADS) \
