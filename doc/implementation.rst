@@ -1982,3 +1982,264 @@ rest on the macro powers of the limits, so these are estimates.
 Clock latency at the registers in run R6 is 3.57 ns at the slow corner,
 1.99 ns at the typical one and 1.34 ns at the fast one. No density rules
 are checked, since no metal fill is added.
+
+Compact derivative
+------------------
+
+The compact derivative, ``tavira_tr_compact``, is the same netlist laid out
+in the two-line chip's slot of at most 2,100 um on each side and signed off
+at the 80 MHz grade (*Tavira-TR specification*, section Compact
+derivative). Its function, ports, clocks, modes, constraints and eight
+macros are those of release 1.5, and its limits are the 80 MHz grade's with
+a die area of at most 4,410,000 um2. Layout R20 of release 1.5 stays as it
+is and still rebuilds at its recorded hash. This part is the plan, written
+before the first trial was recorded. The trials follow under *Trials of the
+compact derivative*.
+
+``make VARIANT=compact`` runs the same scripts as the base layout with the
+settings of ``flow/compact.mk``, which includes ``flow/config.mk`` and
+replaces the outline, the macro rows, the pin file and the placement
+density. Its databases are kept as the flow variant ``compact`` in
+``build/flow/results/``, and its DEF, GDS and checks in ``build/compact/``.
+Both layouts start from the one synthesized netlist, and the derivative's
+layout folder holds a byte copy of it. The derivative is built at its own
+grade's period of 12.5 ns.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - R20
+     - Derivative
+   * - Die (um)
+     - 3,072.80 x 1,920.32
+     - 2,099.90 x 2,099.84
+   * - Die area (um2)
+     - 5,900,759
+     - 4,409,454
+   * - Core, sites by rows
+     - 6,656 x 702
+     - 4,541 x 768
+   * - Core outside the keep-out (mm2)
+     - 5.819
+     - 4.336
+   * - Utilization at the floorplan
+     - 44.4%
+     - 58.9%
+   * - Utilization after placement
+     - 45.8%
+     - 61% (trial C1)
+
+Utilization is counted as the flow counts it, from the cells with scan
+flops in, the taps and the macros over the core outside the keep-out.
+Placement buffers add about 2 points, and the hold buffers and the tree
+raise it further, so the routed derivative should come out near 62%, as
+R20's rose from 45.8% after placement to 46.40% routed. The die is square
+because the slot is, and each side is a whole number of sites or rows with
+the margins of the base layout (5.52 um and 5.44 um).
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The south and north rows of R20 hold four macros each, 2,505 um with their
+channels, which no longer fits. A row of 2,089 um of core takes two
+512x32 macros and one 1024x8 macro with four gaps of 65 to 70 um, and the
+north row loses the 170 um of the keep-out. Two 512x32 macros are left
+over, and they stand in the middle of the core at its west and east ends.
+
+.. list-table:: Macros of the derivative (lower-left corner)
+   :header-rows: 1
+
+   * - Place
+     - Instance
+     - Orientation
+     - x, y (um)
+     - Facing the logic
+   * - South row
+     - ``u_coef_sram_0``
+     - R0
+     - 70.84, 68.00
+     - read port, top edge
+   * - South row
+     - ``u_coef_sram_1``
+     - R0
+     - 824.32, 68.00
+     - read port, top edge
+   * - South row
+     - ``u_bits_sram_0``
+     - R0
+     - 1,572.74, 68.00
+     - read port, top edge
+   * - North row
+     - ``u_coef_sram_2``
+     - MX
+     - 70.84, 1,615.68
+     - read port, bottom edge
+   * - North row
+     - ``u_coef_sram_3``
+     - MX
+     - 824.32, 1,615.68
+     - read port, bottom edge
+   * - North row, below the keep-out
+     - ``u_bits_sram_1``
+     - MX
+     - 1,572.74, 1,422.56
+     - read port, bottom edge
+   * - Middle, west end
+     - ``u_err_sram_0``
+     - R0
+     - 65.78, 873.12
+     - read port up, write port down
+   * - Middle, east end
+     - ``u_err_sram_1``
+     - R0
+     - 1,350.10, 761.60
+     - read port up, write port down
+
+Every macro stays in R0 or MX, so no pin changes side against R20 and
+the pin access of the kit's views is the same. A macro of the north row
+that would reach under the keep-out hangs from the keep-out's south edge
+instead of the die's north channel (``flow/macros.tcl``), which puts
+``u_bits_sram_1`` 193 um lower than the coefficient macros beside it.
+
+The logic stands in three joined parts: a south band between the south row
+and the middle macros (y 484 to 699 um in the east and to 810 um in the
+west), a north band between the middle macros and the north row (y 1,290 to
+1,616 um), and a column of 481 um between the two middle macros (x 809 to
+1,290 um) that joins them. The units are meant to stand as follows:
+
+* The input FIFO and the resampler in the west of the south band, beside
+  the AFE pins and the FFT sample gap at the south-west corner.
+* The tone pipeline in the column and the north band, between the read
+  ports of ``u_coef_sram_2`` and ``u_coef_sram_3`` (facing down) and of the
+  error-sum macros (facing up). The read data of ``u_coef_sram_0`` and
+  ``u_coef_sram_1`` is captured in the south band beside their read pins
+  and travels up the column.
+* The slicer's bit-load reads and the slope estimator in the east, between
+  ``u_bits_sram_0`` (read port up) and ``u_bits_sram_1`` (read port down),
+  where ``u_err_sram_1`` also stands.
+* Configuration at the foot of the column beside the FFT tone link, and the
+  output link at its head below the demapper gap.
+
+Channels
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - What crosses it
+   * - South and north edge channels
+     - 62.6 and 62.2
+     - the write buses, masks and outer read address bits of the row
+       macros
+   * - South row gaps, west to east
+     - 65.3, 70.4, 65.3, 66.2
+     - the FFT sample link (west gap), the FFT tone link with ``core_clk``
+       and ``core_rst_n`` (second gap), and the side pins of the macros
+       beside each gap
+   * - North row gaps, west to east
+     - 65.3, 70.4, 65.3, 66.2
+     - the demapper link (second gap) and the side pins, with the gap
+       beside ``u_bits_sram_1`` running down to its lower edge
+   * - West of ``u_err_sram_0``, east of ``u_err_sram_1``
+     - 60.3
+     - their write controls (left side) and read address (right side)
+   * - Below each error-sum macro
+     - 62.6
+     - its write bus and mask
+   * - Column between the error-sum macros
+     - 481
+     - all that joins the two bands: coefficient read data of the south
+       row, the tone link into the tone pipeline, status and estimator
+       traffic
+
+Soft placement blockages cover every gap and channel, as in R20, so that
+placement leaves them to the wires and repair may still put buffers there.
+
+Pins
+~~~~
+
+The pins keep R20's edges and the order of the links along each edge, and
+``flow/pins.tcl`` finds the stretches from the placed macros as it does
+for R20. The south row and the north row are the macros on the south
+channel and those hung from the north channel or the keep-out, so the
+error-sum macros in the middle take no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+   * - ``afe_*`` (18)
+     - west
+     - 514.46 to 1,422.56
+   * - ``fft_smp_*`` (18)
+     - south
+     - 5.52 to 70.84, the west gap
+   * - ``fft_tone_*``, ``core_clk``, ``core_rst_n`` (49)
+     - south
+     - 753.94 to 824.32, the second gap
+   * - ``dm_*`` (51)
+     - north
+     - 753.94 to 824.32, the second gap
+   * - ``scan_*`` (24)
+     - east
+     - 514.46 to 1,422.56
+
+The first placement puts the pins within these stretches. Their places are
+then written to ``flow/compact_pins.txt`` by ``flow/pin_positions.py`` and
+fixed from that file in every later layout, as R20's are.
+
+Power grid
+~~~~~~~~~~
+
+The grid is R20's: met4 straps at a 54.4 um pitch, met5 straps at 108.8 um,
+fed at the west and east ends of the met5 straps, whose last 10 um are the
+supply pins. The feed points are written by ``flow/power_sources.py`` from
+the derivative's floorplan DEF into
+``signoff/tavira_tr_compact_layout.toml``. The straps are 2,100 um long
+where R20's are 3,073 um, and they carry the same power over 0.74 times the
+area. The drop along a strap fed at both ends grows with the power per unit
+length and the square of the half length, so the worst drop should be about
+0.63 times R20's 0.69%, near 0.45%, against the limit of 1.5%.
+
+Link lengths
+~~~~~~~~~~~~
+
+``flow/link_lengths.tcl`` measures each port's link from the pin to the
+farthest cell that ends it, through buffers. On R20 (run W22's layout) the
+means are 1,813 um for the AFE samples, 1,746 um for the FFT samples,
+937 um for the FFT tones, 646 um for the demapper link and 1,415 um for
+scan. The derivative's die is 1,027 um narrower, and its units stand closer
+to their pins, so every link should come out shorter except the demapper
+link, whose output link stands at the head of the column about the same
+distance from the north edge.
+
+Risks
+~~~~~
+
+* Channel congestion. Every crossing between the two bands goes through
+  the column, and the 60 um gaps beside the middle macros carry their side
+  pins. A gap of 60 um between two middle macros was planned first, and
+  trial C0 showed why it can't carry the bands' traffic.
+* Macro pin access. No macro is turned, but ``u_bits_sram_1`` hangs lower
+  than its row, so its read port faces a strip of 243 um above
+  ``u_err_sram_1``, and its read address on the right side faces the gap
+  below the keep-out.
+* Hold at the input ports. Shorter links leave less wire delay on the input
+  paths, so the hold that the inputs need in the fast view (R20: 1.062 ns
+  at ``fft_tone_config``) may rise.
+* The tree over a denser core. The same 5,600 registers stand in 4.3 mm2
+  instead of 5.8 mm2, so the trunks are shorter, but the leaves are
+  denser and the copies of the clock gates, made per 800 um or 400
+  registers, change.
+* Decap. R20 placed 5,527 pF of decap, 2,750 pF of it beside the clock
+  buffers and in the logic, the rest beside the macros. The derivative has
+  1.69 mm2 of free rows against R20's 3.15 mm2. The target of 2,750 pF needs
+  about 0.8 mm2, so it should still fit, with less beside the macros.

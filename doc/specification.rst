@@ -151,6 +151,45 @@ grades: at most 9 cycles from tone in to tone out, at most 36 cycles from
 the last tone to the new delay, ``symbol_cycles`` at most 2,100 and
 ``resample_cycles`` at most 4,140.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative, ``tavira_tr_compact``, is the 80 MHz grade laid out
+for the two-line chip, which holds two of these blocks in slots of at most
+2,100 um on each side. It has the same RTL, netlist, function, ports,
+clocks, modes, constraints and macros as the 80 MHz grade, and every limit
+of ``tavira_tr``, with the die area bounded by the slot.
+
+.. list-table:: Layouts
+   :header-rows: 1
+
+   * - Item
+     - ``tavira_tr``, ``tavira_tr_90``
+     - ``tavira_tr_compact``
+   * - Outline (um)
+     - 3,072.80 x 1,920.32
+     - at most 2,100 on each side (2,099.90 x 2,099.84)
+   * - Die area, at most (um2)
+     - 5,900,760
+     - 4,410,000
+   * - Speed grades
+     - 80 MHz and 90 MHz
+     - 80 MHz
+   * - Keep-out
+     - 170 x 170 um, north-east corner
+     - the same
+   * - Pin edges
+     - AFE west; FFT samples, tones, ``core_clk`` and ``core_rst_n`` south;
+       demapper north; scan east
+     - the same edges, with the links in the same order along each edge
+   * - Power grid
+     - met4 and met5 straps, fed at the west and east ends of the met5 straps
+     - the same
+
+The bound on each side is held by the project's floorplan check. The
+derivative's pin places, macro places and feed points are its own, and are
+given in *Tavira-TR integration notes*.
+
 Resets of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
