@@ -341,3 +341,137 @@ Clock tree).
        (``make ci-flow``, ``make floorplan-final``), and fails on a layout
        whose first pin moves by 0.46 um.
 
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (*Tavira-TR implementation*, section
+Compact derivative) was read by a reviewer who had no part in it, with
+only the specification, the floorplan notes and the plan. Rows E1 to E14
+are the faults found. Each serious one has a trial or a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - The base layout's floorplan targets (45% utilization, 1.6:1, two
+       full macro rows) fail on the derivative, which is square, near 61%
+       and has two macros in the middle.
+     - high
+     - The derivative has limits of its own (the 80 MHz grade's with a die
+       of at most 4,410,000 um2), and the floorplan check holds each
+       layout to its own plan: each side at most 2,100 um, 61% within 1.5
+       points after placement, the macros at their recorded places.
+     - ``make VARIANT=compact ci-flow`` and ``floorplan-final``, with bad
+       layouts of a 2,101 um side, a moved pin, a moved macro and a macro
+       in the keep-out; the base layout's check is unchanged.
+   * - E2
+     - The FFT tone gap and the demapper gap are 70.4 um, against 144.9
+       and 90.6 um in R20, and each also carries the side pins of two
+       coefficient macros, so 125 to 160 nets may overflow them.
+     - high
+     - Kept. The global routes of every trial were read for the gaps.
+     - Trials C1 to C3: no overflow in any row gap; the residual
+       overflow of C3 lies beside the middle macros.
+   * - E3
+     - The tone port's path to ``u_tone_pipeline.tone_ready`` (13 cells,
+       +0.483 ns in run P3) grows when the tone pipeline stands far from
+       the south edge.
+     - high
+     - The middle macros stand at the ends of the core, so the column
+       above the tone gap leads straight to the demapper gap.
+     - Trial C0, with a 60 um gap between the middle macros: -0.789 ns on
+       this path after placement; C1: +0.015 ns; sign-off setup on the
+       routed layout.
+   * - E4
+     - The RC table and the stage margins are fitted to R20, and the
+       derivative's wires differ.
+     - high
+     - Both checks run on the derivative's own extraction at 12.5 ns.
+     - ``make VARIANT=compact signoff-steps`` (``rc-correlation``,
+       ``stage-margins``, with their bad inputs).
+   * - E5
+     - The west and east pin stretches run from the south row to the north
+       row, so pins can face the middle macros and their 60 um channels.
+       The first placement put the AFE pins at y 1,187 to 1,242 um, beside
+       ``u_err_sram_0``.
+     - medium
+     - Kept. The AFE link runs at 17.664 MHz with 26 ns budgets, and the
+       channel beside ``u_err_sram_0`` leads to the north band within
+       50 to 100 um.
+     - The link lengths of the routed layout against R20's (release
+       record), sign-off's port budgets.
+   * - E6
+     - The slope estimator can't stand between the bit-load macros, since
+       ``u_err_sram_1`` fills the space between them.
+     - medium
+     - Kept. The estimator's worst path (bit-load read data to
+       ``early_wk``) is timed in every trial.
+     - Trials C1 to C3 after placement (+0.123 to +0.330 ns on that
+       path); sign-off setup.
+   * - E7
+     - The drop estimate of 0.45% scales only the met5 share of R20's
+       0.69%, and the local share grows with the power density.
+     - medium
+     - The estimate is bounded by 0.68% instead. The limit is 1.5%.
+     - Sign-off ``ir`` on the routed layout with the derivative's feed
+       points.
+   * - E8
+     - The pocket above ``u_bits_sram_1``, between ``u_coef_sram_3`` and
+       the keep-out, can strand logic, and its write port faces no edge
+       channel.
+     - medium
+     - The row's soft blockage covers the pocket from the macro's top to
+       the core edge, so it holds wires and repair buffers only.
+     - The floorplan and the placed picture; global route of C3.
+   * - E9
+     - A read capture flop whose clock arrives after its macro's ``clk1``
+       loses the read data's half cycle, and the middle macros stand far
+       from the issue logic.
+     - medium
+     - Unchanged flow: ``clk1`` hangs below its capture flops through a
+       chain of buffers.
+     - The capture clock check at ss and ff after the tree and on the
+       routed layout, for all sixteen ports.
+   * - E10
+     - Shorter AFE and FFT sample links leave less wire on the input
+       paths, so the hold that the inputs need at ff may rise.
+     - medium
+     - The minimum input delay is 0 ns on every port, so the block must
+       meet hold alone, and the hand-off gives what each input needs.
+     - Sign-off hold at ff; the hand-off views' input hold report.
+   * - E11
+     - Nothing in CI builds the derivative, so a change of the shared
+       macro or pin scripts could break it unnoticed.
+     - medium
+     - CI runs the derivative's flow through placement with its checks and
+       its early sign-off.
+     - ``make ci-compact`` inside ``make ci``.
+   * - E12
+     - The decap target of 2,750 pF in the logic needs about 0.8 mm2 of the
+       1.0 mm2 of free rows left in the logic.
+     - medium
+     - Seen on layout C6: the decap step stopped at 2,396 pF. The
+       derivative counts only the rows within half a met4 pitch of a
+       macro's supply pins as the macro's (``DECAP_MACRO_BAND`` 27.2 um).
+     - The decap step, which stops below its target; C6 placed 2,750 pF.
+   * - E13
+     - Chain 0 stands in the south-west, far from the east scan ports, and
+       the northern chains end above the east stretch.
+     - low
+     - Kept. Scan shift runs at 20 MHz with 10 ns budgets.
+     - Scan shift simulation on the placed and routed netlists; sign-off
+       shift timing.
+   * - E14
+     - The channel table leaves out the middle macros' outer read address
+       bits and the column-side strips, and some widths differ from the
+       placed design.
+     - low
+     - The plan's figures were corrected from the placed design.
+     - The plan.
