@@ -6,15 +6,46 @@ DESIGN = tavira_tr
 BUILD = build
 BUILD_FLOW = $(BUILD)/flow
 SYNTH_DIR = $(BUILD_FLOW)/synth
-STAMPS = $(BUILD_FLOW)/stamps
-RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/base
-LOGS = $(BUILD_FLOW)/logs/sky130hd/$(DESIGN)/base
-REPORTS = $(BUILD_FLOW)/reports/sky130hd/$(DESIGN)/base
 
-.PHONY: all help synth signoff-run-90 grt-tree-report clock-trial clock-tree-report eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
+# Layouts: base is the outline of release 1.5's layout R20, signed off at
+# both speed grades, and compact is the compact derivative in the two-line
+# chip's slot, signed off at 80 MHz. Both start from the one synthesized
+# netlist and run the same scripts with their own settings.
+VARIANT = base
+ifeq ($(VARIANT),base)
+LAYOUT_CONFIG = flow/config.mk
+LAYOUT_HOME = $(BUILD_FLOW)
+STAMPS = $(BUILD_FLOW)/stamps
+PIN_FILE = flow/pin_positions.txt
+MACRO_FILE =
+SIGNOFF_NAME = $(DESIGN)
+PICTURE_NAME = $(DESIGN)
+BASE_HASH = runs/base_layout.sha256
+ECO_VARIANT = eco
+ECO_DIR = $(BUILD)/eco
+else ifeq ($(VARIANT),compact)
+LAYOUT_CONFIG = flow/compact.mk
+LAYOUT_HOME = $(BUILD)/compact
+STAMPS = $(BUILD_FLOW)/stamps/compact
+PIN_FILE = $(wildcard flow/compact_pins.txt)
+MACRO_FILE = flow/compact_macros.txt
+SIGNOFF_NAME = $(DESIGN)_compact
+PICTURE_NAME = $(DESIGN)_compact
+BASE_HASH = runs/compact_layout.sha256
+ECO_VARIANT = compact_eco
+ECO_DIR = $(LAYOUT_HOME)/eco
+else
+$(error VARIANT is base or compact, not $(VARIANT))
+endif
+RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/$(VARIANT)
+LOGS = $(BUILD_FLOW)/logs/sky130hd/$(DESIGN)/$(VARIANT)
+REPORTS = $(BUILD_FLOW)/reports/sky130hd/$(DESIGN)/$(VARIANT)
+
+.PHONY: all help synth compact-macros compact-pins signoff-steps signoff-inputs ci-compact picture-congestion signoff-run-90 grt-tree-report clock-trial clock-tree-report eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
 all: place
 
 help:
+	@echo "VARIANT=compact       any target below on the compact derivative (tavira_tr_compact) instead of the base layout"
 	@echo "make synth            synthesis at the slow corner, with cell counts"
 	@echo "make floorplan        outline, keep-out, scan swap, macros, taps, power grid"
 	@echo "make place            scan chains, pins, global and detailed placement"
@@ -22,7 +53,7 @@ help:
 	@echo "make route            global and detailed route with antenna repair, fill cells"
 	@echo "make final            final database, DEF, netlist and GDS of the base layout"
 	@echo "make eco              the metal-only ECO of the base layout: plan, rewiring of spare cells, incremental route, views and GDS"
-	@echo "make signoff          the project's own checks and the whole sign-off on the ECO layout (LAYOUT=base for the base layout)"
+	@echo "make signoff          both layouts built, then the project's own checks and the whole sign-off of each, side by side"
 	@echo "make base-check       the base layout's DEF against its recorded hash, with a moved-cell copy that must fail"
 	@echo "make eco-check        layers below mcon and components of the ECO against the base; eco-check-fault on bad copies"
 	@echo "make spare-table      the table of spare cells, used and free, in runs/spare_cells.rst"
@@ -34,6 +65,9 @@ help:
 	@echo "make picture          layout picture of the placed design under runs/"
 	@echo "make picture-routed   layout picture of the routed design with its supply straps, pins and keep-out under runs/"
 	@echo "make picture-clock    picture of the core_clk tree by level over the final floorplan under runs/"
+	@echo "make picture-congestion  picture of the global route's demand over capacity under runs/"
+	@echo "make compact-macros compact-pins  the compact derivative's recorded macro places and pins (with VARIANT=compact)"
+	@echo "make ci-compact       the compact derivative's flow through placement with its checks and early sign-off"
 	@echo "make handoff          hand-off views for chip integration in build/handoff/views, with their check"
 	@echo "make mutant-proof     the proofs that the surviving mutants of the status unit and the NCO can't be seen at the ports, with their bad cases"
 	@echo "make mutant-proof-units  the same without the block-level spacing job"
@@ -68,9 +102,14 @@ RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wild
 RTL_PARAMETERS =
 SDC = constraints/func.sdc
 # The constraints take the core clock period of the speed grade from
-# CORE_PERIOD. The one layout serves both grades, so it is built and checked
-# at the 90 MHz grade's 11.111 ns; sign-off judges it at both.
+# CORE_PERIOD. The base layout serves both grades, so it is built and checked
+# at the 90 MHz grade's 11.111 ns, and sign-off judges it at both. The
+# compact derivative is built, checked and signed off at 12.5 ns.
+ifeq ($(VARIANT),compact)
+export CORE_PERIOD = 12.5
+else
 export CORE_PERIOD = 11.111
+endif
 # Synthesis builds for the 80 MHz grade's period and repair in the layout
 # closes the 90 MHz grade. Built for 11.111 ns, the same RTL took 6% more
 # cells for no gain at sign-off (trials T0 and T6).
@@ -108,9 +147,10 @@ $(SRAM_LIB_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells.txt
-$(STAMPS)/synth.sha: STAMP_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
-$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
-$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+SYNTH_STAMPS = $(BUILD_FLOW)/stamps
+$(SYNTH_STAMPS)/synth.sha: STAMP_SETTINGS = SYNTH_PERIOD=$(SYNTH_PERIOD) $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
+$(SYNTH_STAMPS)/synth.sha: $(RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_STAMPS)/synth.sha
 	@rm -rf $(SYNTH_DIR)/stages
 	$(RUN_SYNTHESIS) 2>&1 | tee $(BUILD_FLOW)/synth.log
 $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/$(DESIGN).v flow/count_cells.py
@@ -118,10 +158,9 @@ $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/$(DESIGN).v flow/count_cells.py
 
 # Synthesis of the RTL as it stands, for the metal-only ECO: the netlist that
 # the ECO layout must equal
-ECO_DIR = $(BUILD)/eco
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
-$(STAMPS)/eco_synth.sha: STAMP_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
+$(STAMPS)/eco_synth.sha: STAMP_SETTINGS = SYNTH_PERIOD=$(SYNTH_PERIOD) $(RTL_PARAMETERS) $(PLATFORM_DONT_USE) $(RUN_SYNTHESIS)
 $(STAMPS)/eco_synth.sha: SYNTHESIS_RTL = $(RTL_FILES)
 $(STAMPS)/eco_synth.sha: SYNTHESIS_DIR = $(ECO_SYNTH_DIR)
 $(STAMPS)/eco_synth.sha: $(RTL_FILES) $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(DONT_USE_FILE) tools/synth.tcl
@@ -147,14 +186,14 @@ outline-sized: $(SYNTH_DIR)/$(DESIGN).v flow/outline.py flow/config.mk
 
 # Layout steps, each restarted only when its own inputs or an earlier step change
 $(STAMPS)/1_synth.sha: STAMP_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(RUN_LAYOUT)
-$(STAMPS)/1_synth.sha: $(SYNTH_DIR)/$(DESIGN).v $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) flow/config.mk $(wildcard platform/platform.mk) \
+$(STAMPS)/1_synth.sha: $(SYNTH_DIR)/$(DESIGN).v $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) flow/config.mk $(LAYOUT_CONFIG) $(wildcard platform/platform.mk) \
 	$(RC_FILE)
 $(STAMPS)/2_1_floorplan.sha: $(STAMPS)/1_synth.sha $(BUILD_FLOW)/outline.mk flow/floorplan.tcl flow/scan_swap.tcl
 $(STAMPS)/2_2_floorplan_macro.sha: $(STAMPS)/2_1_floorplan.sha flow/macros.tcl
 $(STAMPS)/2_3_floorplan_tapcell.sha: $(STAMPS)/2_2_floorplan_macro.sha flow/tapcell.tcl
 $(STAMPS)/2_4_floorplan_pdn.sha: $(STAMPS)/2_3_floorplan_tapcell.sha flow/pdn.tcl flow/pdn_pins.tcl
 $(STAMPS)/3_1_place_gp_skip_io.sha: $(STAMPS)/2_4_floorplan_pdn.sha flow/scan_stitch.tcl
-$(STAMPS)/3_2_place_iop.sha: $(STAMPS)/3_1_place_gp_skip_io.sha flow/pins.tcl flow/pin_positions.txt
+$(STAMPS)/3_2_place_iop.sha: $(STAMPS)/3_1_place_gp_skip_io.sha flow/pins.tcl $(PIN_FILE)
 $(STAMPS)/3_3_place_gp.sha: $(STAMPS)/3_2_place_iop.sha flow/post_global_place.tcl flow/capture_flops.tcl flow/checks.tcl \
 	flow/spares.tcl
 $(STAMPS)/3_4_place_resized.sha: $(STAMPS)/3_3_place_gp.sha
@@ -192,12 +231,12 @@ place: $(RESULTS)/3_5_place_dp.odb
 # 6_final.def, which the GDS merge reads. Sign-off, the checks and the
 # hand-off read the DEF written from the final database instead, which keeps
 # the keep-out's obstructions on every layer.
-BASE_FINAL_DEF = $(BUILD_FLOW)/$(DESIGN).final.def
-BASE_FINAL_GDS = $(BUILD_FLOW)/$(DESIGN).gds
-BASE_FINAL_NETLIST = $(BUILD_FLOW)/$(DESIGN).final.v
-CAPTURE_CTS_REPORT = $(BUILD_FLOW)/$(DESIGN).capture_clock.cts.txt
+BASE_FINAL_DEF = $(LAYOUT_HOME)/$(DESIGN).final.def
+BASE_FINAL_GDS = $(LAYOUT_HOME)/$(DESIGN).gds
+BASE_FINAL_NETLIST = $(LAYOUT_HOME)/$(DESIGN).final.v
+CAPTURE_CTS_REPORT = $(LAYOUT_HOME)/$(DESIGN).capture_clock.cts.txt
 CAPTURE_FINAL_REPORT = $(LAYOUT_DIR)/$(DESIGN).capture_clock.final.txt
-CAPTURE_FAULT_DATABASE = $(BUILD_FLOW)/capture_fault/4_cts.odb
+CAPTURE_FAULT_DATABASE = $(LAYOUT_HOME)/capture_fault/4_cts.odb
 SLOW_CAPTURE_LIBS = $(SLOW_CELL_LIB) $(SRAM_LIBS)
 FAST_CAPTURE_LIBS = $(FAST_CELL_LIB) $(SRAM_LIBS)
 
@@ -250,17 +289,18 @@ final: $(BASE_FINAL_GDS) $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST)
 $(BASE_FINAL_GDS): $(RESULTS)/6_final.odb $(BASE_FINAL_DEF) flow/gds_pins.py flow/footprint.py
 	rm -f $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
 	$(RUN_LAYOUT) do-gds
-	klayout -zz -rd input=$(RESULTS)/6_final.gds -rd output=$(BUILD_FLOW)/$(DESIGN).pins.gds -r flow/gds_pins.py
-	python3 flow/footprint.py --def $(BASE_FINAL_DEF) --gds-input $(BUILD_FLOW)/$(DESIGN).pins.gds --gds-output $@
+	klayout -zz -rd input=$(RESULTS)/6_final.gds -rd output=$(LAYOUT_HOME)/$(DESIGN).pins.gds -r flow/gds_pins.py
+	python3 flow/footprint.py --def $(BASE_FINAL_DEF) --gds-input $(LAYOUT_HOME)/$(DESIGN).pins.gds --gds-output $@
 
 # Final DEF, and the routed netlist without taps, fill and decap
 $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST) &: $(RESULTS)/6_final.odb flow/export.tcl
+	@mkdir -p $(@D)
 	$(call WRITE_VIEWS,$<,$(BASE_FINAL_DEF),$(BASE_FINAL_NETLIST))
 
 # Metal-only ECO on the routed base layout: a plan that wires spare cells of
 # the base into the logic that the RTL adds, the rewiring and incremental
 # routing, then the flow's final report and GDS in a layout variant of its own
-ECO_RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/eco
+ECO_RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/$(ECO_VARIANT)
 ECO_PLAN = $(ECO_DIR)/eco_plan.tcl
 ECO_SUMMARY = $(ECO_DIR)/eco_plan.json
 ECO_FINAL_DEF = $(ECO_DIR)/$(DESIGN).final.def
@@ -277,20 +317,20 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_PLAN) flow/eco.tcl flo
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(RUN_LAYOUT) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(RUN_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) &: $(ECO_RESULTS)/6_final.odb flow/export.tcl
 	$(call WRITE_VIEWS,$<,$(ECO_FINAL_DEF),$(ECO_FINAL_NETLIST))
 $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF) flow/gds_pins.py flow/footprint.py
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
-	$(RUN_LAYOUT) FLOW_VARIANT=eco do-gds
+	$(RUN_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	klayout -zz -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_DIR)/$(DESIGN).pins.gds -r flow/gds_pins.py
 	python3 flow/footprint.py --def $(ECO_FINAL_DEF) --gds-input $(ECO_DIR)/$(DESIGN).pins.gds --gds-output $@
 eco: $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST)
 
 # The base layout that the ECO starts from must be the one whose sign-off was
-# recorded: its final DEF's hash stands in runs/base_layout.sha256, written by
+# recorded: its final DEF's hash stands in BASE_HASH (runs/base_layout.sha256 for R20,
+# runs/compact_layout.sha256 for the compact derivative), written by
 # make base-hash, and the check must fail on a copy with one coordinate moved.
-BASE_HASH = runs/base_layout.sha256
 base-hash: $(BASE_FINAL_DEF)
 	sha256sum $(BASE_FINAL_DEF) > $(BASE_HASH)
 base-check: $(BASE_FINAL_DEF) $(BASE_HASH)
@@ -313,14 +353,22 @@ FINAL_GDS = $(ECO_FINAL_GDS)
 FINAL_NETLIST = $(ECO_FINAL_NETLIST)
 FINAL_SYNTH = $(ECO_SYNTH_DIR)/$(DESIGN).v
 else ifeq ($(LAYOUT),base)
-LAYOUT_DIR = $(BUILD_FLOW)
+LAYOUT_DIR = $(LAYOUT_HOME)
 FINAL_DATABASE = $(RESULTS)/6_final.odb
 FINAL_DEF = $(BASE_FINAL_DEF)
 FINAL_GDS = $(BASE_FINAL_GDS)
 FINAL_NETLIST = $(BASE_FINAL_NETLIST)
-FINAL_SYNTH = $(SYNTH_DIR)/$(DESIGN).v
+FINAL_SYNTH = $(LAYOUT_HOME)/synth/$(DESIGN).v
 else
 $(error LAYOUT is eco or base, not $(LAYOUT))
+endif
+
+# The compact derivative's layout folder holds a byte copy of the one
+# synthesized netlist, for sign-off's comparison with the RTL.
+ifneq ($(LAYOUT_HOME)/synth,$(SYNTH_DIR))
+$(LAYOUT_HOME)/synth/$(DESIGN).v: $(SYNTH_DIR)/$(DESIGN).v
+	@mkdir -p $(@D)
+	cp $< $@
 endif
 
 # Tree report of the final layout, for the picture of the tree
@@ -331,14 +379,14 @@ $(CLOCK_TREE_REPORT): $(FINAL_DATABASE) flow/clock_tree_report.tcl
 	@cat $@
 
 # Tree report of the base layout at global route, for trials of the whole flow
-GRT_TREE_REPORT = $(BUILD_FLOW)/$(DESIGN).clock_tree.grt.txt
+GRT_TREE_REPORT = $(LAYOUT_HOME)/$(DESIGN).clock_tree.grt.txt
 grt-tree-report: $(GRT_TREE_REPORT)
 $(GRT_TREE_REPORT): $(RESULTS)/5_1_grt.odb flow/clock_tree_report.tcl
 	$(call RUN_TREE_REPORT,$<,global_routing,$@,$(TREE_ACTIVITY)) > $@.log 2>&1
 	@cat $@
 
 # The ECO's cells and new nets, close up, from the plan's record
-ECO_PICTURE = runs/$(DESIGN)_eco.png
+ECO_PICTURE = runs/$(PICTURE_NAME)_eco.png
 picture-eco: $(ECO_PICTURE)
 $(ECO_PICTURE): $(ECO_FINAL_DEF) $(ECO_SUMMARY) flow/picture_eco.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=$(ECO_DIR)/picture_eco.png PICTURE_WIDTH=960 \
@@ -353,6 +401,7 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) $(ECO_SUMMARY) flow/picture_eco.tcl
 # Read-data capture clocks against each macro's clk1, after the tree and on
 # the routed design, at the slow and the fast corner
 $(CAPTURE_CTS_REPORT): $(RESULTS)/4_cts.odb flow/capture_clock.tcl $(RC_FILE)
+	@mkdir -p $(@D)
 	$(call RUN_CAPTURE_CHECK,$<,slow,$(SLOW_CAPTURE_LIBS),,$@.slow)
 	$(call RUN_CAPTURE_CHECK,$<,fast,$(FAST_CAPTURE_LIBS),,$@.fast)
 	cat $@.slow $@.fast > $@
@@ -365,27 +414,30 @@ $(CAPTURE_FINAL_REPORT): $(FINAL_DATABASE) flow/capture_clock.tcl
 capture-fault: $(RESULTS)/4_cts.odb flow/capture_clock.tcl flow/capture_fault.tcl
 	@mkdir -p $(dir $(CAPTURE_FAULT_DATABASE))
 	$(call RUN_LAYOUT_SCRIPT,flow/capture_fault.tcl,FAULT_INPUT=$< FAULT_OUTPUT=$(CAPTURE_FAULT_DATABASE))
-	@if $(call RUN_CAPTURE_CHECK,$(CAPTURE_FAULT_DATABASE),fast,$(FAST_CAPTURE_LIBS),,$(BUILD_FLOW)/capture_fault/report.txt) \
-	    > $(BUILD_FLOW)/capture_fault/check.log 2>&1; then \
+	@if $(call RUN_CAPTURE_CHECK,$(CAPTURE_FAULT_DATABASE),fast,$(FAST_CAPTURE_LIBS),,$(LAYOUT_HOME)/capture_fault/report.txt) \
+	    > $(LAYOUT_HOME)/capture_fault/check.log 2>&1; then \
 	  echo "Capture fault: FAIL, the check passed a tree with clk1 on the clock port"; exit 1; \
 	fi
-	@grep -q "FAIL" $(BUILD_FLOW)/capture_fault/report.txt
+	@grep -q "FAIL" $(LAYOUT_HOME)/capture_fault/report.txt
 	@echo "Capture fault: the check fails as it should"
-	@grep "FAIL" $(BUILD_FLOW)/capture_fault/report.txt | head -3
+	@grep "FAIL" $(LAYOUT_HOME)/capture_fault/report.txt | head -3
 
 # Floorplan and placed design as DEF and netlist, for checks and sign-off
-FLOORPLAN_DEF = $(BUILD_FLOW)/$(DESIGN).floorplan.def
+FLOORPLAN_DEF = $(LAYOUT_HOME)/$(DESIGN).floorplan.def
 $(FLOORPLAN_DEF): $(RESULTS)/2_4_floorplan_pdn.odb flow/export.tcl
+	@mkdir -p $(@D)
 	$(call WRITE_VIEWS,$<,$@,)
-PLACED_DEF = $(BUILD_FLOW)/$(DESIGN).placed.def
-PLACED_NETLIST = $(BUILD_FLOW)/$(DESIGN).placed.v
+PLACED_DEF = $(LAYOUT_HOME)/$(DESIGN).placed.def
+PLACED_NETLIST = $(LAYOUT_HOME)/$(DESIGN).placed.v
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS)/3_5_place_dp.odb flow/export.tcl
+	@mkdir -p $(@D)
 	$(call WRITE_VIEWS,$(RESULTS)/3_5_place_dp.odb,$(PLACED_DEF),$(PLACED_NETLIST))
 
 # Placed timing with the worst paths
-PLACED_TIMING = $(BUILD_FLOW)/$(DESIGN).placed_timing.txt
+PLACED_TIMING = $(LAYOUT_HOME)/$(DESIGN).placed_timing.txt
 timing: $(PLACED_TIMING)
 $(PLACED_TIMING): $(RESULTS)/3_5_place_dp.odb flow/timing.tcl $(RC_FILE)
+	@mkdir -p $(@D)
 	$(call RUN_TIMING,$<,$(RESULTS)/3_place.sdc,$@)
 	@head -4 $@
 
@@ -393,9 +445,9 @@ $(PLACED_TIMING): $(RESULTS)/3_5_place_dp.odb flow/timing.tcl $(RC_FILE)
 # and the whole sign-off command, each reported
 # The ECO's own checks join them when an ECO layout is judged.
 SIGNOFF_STEPS = signoff-capture capture-fault floorplan-final scan-shift xcheck scan-shift-final xcheck-final \
-	base-check $(if $(filter eco,$(LAYOUT)),eco-check eco-check-fault) signoff-run signoff-run-90 rc-correlation stage-margins \
-	timing-check-faults
-signoff:
+	base-check $(if $(filter eco,$(LAYOUT)),eco-check eco-check-fault) signoff-run $(if $(filter base,$(VARIANT)),signoff-run-90) \
+	rc-correlation stage-margins timing-check-faults
+signoff-steps:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "Sign-off step: $$step"; \
@@ -404,6 +456,25 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Both layouts are built first, one after the other at the pinned thread
+# count, and their sign-off steps then run side by side, each logged in its
+# own file, since the long checks of one sign-off run leave cores idle.
+SIGNOFF_VARIANTS = base compact
+signoff:
+	@for variant in $(SIGNOFF_VARIANTS); do \
+	  echo "Sign-off: building the $$variant layout"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-inputs || exit 1; \
+	done
+	@pids=""; for variant in $(SIGNOFF_VARIANTS); do \
+	  echo "Sign-off: steps of the $$variant layout, log in $(BUILD)/signoff_$$variant.log"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-steps > $(BUILD)/signoff_$$variant.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  echo "Sign-off of the $$variant layout:"; grep "^Sign-off step\|SIGNOFF \|passed, .* failed" $(BUILD)/signoff_$$variant.log; \
+	done; \
+	exit $$status
 signoff-capture: $(CAPTURE_FINAL_REPORT)
 	@cat $<
 # SIGNOFF_FLAGS=--release makes the whole run the release run, with its bars.
@@ -411,8 +482,9 @@ signoff-capture: $(CAPTURE_FINAL_REPORT)
 # other: signoff-run for the 80 MHz grade (tavira_tr) and signoff-run-90 for
 # the 90 MHz grade (tavira_tr_90).
 SIGNOFF_INPUTS = $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DATABASE) $(FINAL_SYNTH)
+signoff-inputs: $(SIGNOFF_INPUTS) $(PLACED_DEF) $(PLACED_NETLIST) $(FLOORPLAN_DEF) $(CAPTURE_CTS_REPORT)
 signoff-run: $(SIGNOFF_INPUTS)
-	signoff run signoff/$(DESIGN).toml -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run signoff/$(SIGNOFF_NAME).toml -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 signoff-run-90: $(SIGNOFF_INPUTS)
 	signoff run signoff/$(DESIGN)_90.toml -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_90
 
@@ -421,7 +493,8 @@ signoff-run-90: $(SIGNOFF_INPUTS)
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	@passed=0; failed=0; \
-	for step in ci-model ci-signoff estimator-bench estimator-bench-fault ci-flow ci-equivalence ci-early scan-shift xcheck mutant-proof \
+	for step in ci-model ci-signoff estimator-bench estimator-bench-fault ci-flow ci-equivalence ci-early ci-compact scan-shift xcheck \
+	    mutant-proof \
 	    clip-cases eco-check-fault-fixture macro-gate-bench macro-gate-bench-fault select-check select-check-fault; do \
 	  echo "CI step: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -439,46 +512,62 @@ ci-model:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 
-CHECK_INPUTS = --floorplan $(FLOORPLAN_DEF) --config flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
-	--pin-positions flow/pin_positions.txt
+CHECK_INPUTS = --floorplan $(FLOORPLAN_DEF) --config $(LAYOUT_CONFIG) --layout $(VARIANT) --lef $(TECH_LEF) $(CELL_LEF) \
+	$(SRAM_LEFS) $(if $(PIN_FILE),--pin-positions $(PIN_FILE)) $(if $(MACRO_FILE),--macro-places $(MACRO_FILE))
 ci-flow: $(PLACED_DEF) $(FLOORPLAN_DEF) $(PLACED_TIMING) $(SYNTH_DIR)/cells.txt
 	$(CHECK_LAYOUT_LOGS) $(wildcard $(LOGS)/[23]_*.log)
 	python3 tests/check_floorplan.py --placed $(PLACED_DEF) $(CHECK_INPUTS)
-	python3 tests/test_check_floorplan.py --placed $(PLACED_DEF) $(CHECK_INPUTS) --work $(BUILD_FLOW)/check_cases
+	python3 tests/test_check_floorplan.py --placed $(PLACED_DEF) $(CHECK_INPUTS) --work $(LAYOUT_HOME)/check_cases
+
+# The compact derivative's recorded macro places and pins, written from its
+# floorplan and from its first placement (make VARIANT=compact compact-macros
+# compact-pins), each a file that every later layout is held to
+compact-macros: $(FLOORPLAN_DEF) flow/macro_places.py
+	python3 flow/macro_places.py --def $(FLOORPLAN_DEF) --title "the compact derivative's floorplan" \
+	  --output flow/compact_macros.txt
+compact-pins: $(PLACED_DEF) flow/pin_positions.py
+	python3 flow/pin_positions.py --def $(PLACED_DEF) --title "the compact derivative's first placement" \
+	  --output flow/compact_pins.txt
 
 # The same check on the final DEF as well: keep-out, macros and pins, with
 # its bad final layouts
 floorplan-final: $(PLACED_DEF) $(FLOORPLAN_DEF) $(FINAL_DEF)
 	python3 tests/check_floorplan.py --placed $(PLACED_DEF) --final $(FINAL_DEF) $(CHECK_INPUTS)
 	python3 tests/test_check_floorplan.py --placed $(PLACED_DEF) --final $(FINAL_DEF) $(CHECK_INPUTS) \
-	  --work $(BUILD_FLOW)/check_cases_final
+	  --work $(LAYOUT_HOME)/check_cases_final
 
 ci-equivalence: $(PLACED_NETLIST) $(SYNTH_DIR)/$(DESIGN).v
 	$(RUN_EQUIVALENCE)
 
-# Early sign-off of the placed layout at both speed grades, side by side
-# since each spends most of its time on one core
+# Early sign-off of the placed layout at each configuration that judges it,
+# side by side since each spends most of its time on one core
+EARLY_CONFIGS = $(if $(filter compact,$(VARIANT)),$(SIGNOFF_NAME),$(DESIGN) $(DESIGN)_90)
 ci-early: $(PLACED_DEF)
-	@echo "Early sign-off of both grades, logs in $(BUILD_FLOW)/signoff_early.log and $(BUILD_FLOW)/signoff_early_90.log"
-	@signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early \
-	  > $(BUILD_FLOW)/signoff_early.log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN)_90.toml --early $(PLACED_DEF) --out $(BUILD_FLOW)/signoff_early_90 \
-	  > $(BUILD_FLOW)/signoff_early_90.log 2>&1 & second=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; \
-	cat $(BUILD_FLOW)/signoff_early.log $(BUILD_FLOW)/signoff_early_90.log; \
+	@echo "Early sign-off of $(EARLY_CONFIGS), logs in $(LAYOUT_HOME)/early_*.log"
+	@pids=""; for config in $(EARLY_CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(PLACED_DEF) --out $(LAYOUT_HOME)/early_$$config \
+	    > $(LAYOUT_HOME)/early_$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(EARLY_CONFIGS); do cat $(LAYOUT_HOME)/early_$$config.log; done; \
 	exit $$status
 
+# The compact derivative's flow through placement with its checks and its
+# early sign-off
+ci-compact:
+	$(MAKE) --no-print-directory VARIANT=compact ci-flow ci-early
+
 # Layout picture
-PICTURE = runs/$(DESIGN)_placed.png
+PICTURE = runs/$(PICTURE_NAME)_placed.png
 picture: $(PICTURE)
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(BUILD_FLOW)/picture.png PICTURE_WIDTH=640 \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(LAYOUT_HOME)/picture.png PICTURE_WIDTH=640 \
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" openroad -no_init -exit flow/picture.tcl
-	magick $(BUILD_FLOW)/picture.png -colors 32 PNG8:$@
+	magick $(LAYOUT_HOME)/picture.png -colors 32 PNG8:$@
 
 # Routed picture with the macros, logic cells, supply straps, pins and
 # keep-out, from the final DEF with the keep-out's obstructions
-ROUTED_PICTURE = runs/$(DESIGN)_routed.png
+ROUTED_PICTURE = runs/$(PICTURE_NAME)_routed.png
 picture-routed: $(ROUTED_PICTURE)
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture_layout.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(LAYOUT_DIR)/picture_routed.png PICTURE_WIDTH=960 \
@@ -487,12 +576,26 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture_layout.tcl
 
 # Clock tree picture with every tree cell coloured by its level and joined to
 # its driver, over the die, macros and registers of the final layout
-CLOCK_PICTURE = runs/$(DESIGN)_clock.png
+CLOCK_PICTURE = runs/$(PICTURE_NAME)_clock.png
 .PHONY: picture-clock
 picture-clock: $(CLOCK_PICTURE)
 $(CLOCK_PICTURE): $(FINAL_DEF) $(CLOCK_TREE_REPORT) $(SRAM_LEFS) flow/picture_clock.py
 	python3 flow/picture_clock.py --def $(FINAL_DEF) --lef $(SRAM_LEFS) --tree $(CLOCK_TREE_REPORT) \
-	  --output $@ --title "$(DESIGN), $(LAYOUT) layout"
+	  --output $@ --title "$(SIGNOFF_NAME), $(LAYOUT) layout"
+
+# Global route congestion picture, from the router's guides over the tracks
+# of met1 to met4, with the router's own overflow ringed
+CONGESTION_PICTURE = runs/$(PICTURE_NAME)_congestion.png
+CONGESTION_DIR = $(LAYOUT_HOME)/congestion
+picture-congestion: $(CONGESTION_PICTURE)
+$(CONGESTION_PICTURE): $(RESULTS)/5_1_grt.odb flow/global_route.tcl flow/padding.tcl \
+		flow/picture_congestion.tcl flow/picture_congestion.py
+	@mkdir -p $(CONGESTION_DIR)
+	$(call RUN_LAYOUT_SCRIPT,flow/picture_congestion.tcl,FLOW_DIR=$(CURDIR)/flow PICTURE_DATABASE=$(RESULTS)/5_1_grt.odb \
+	  PICTURE_REPORT=$(CONGESTION_DIR)/congestion.rpt PICTURE_ROUTES=$(CONGESTION_DIR)/routes.txt) 2>&1 \
+	  | tee $(CONGESTION_DIR)/route.log
+	python3 flow/picture_congestion.py --routes $(CONGESTION_DIR)/routes.txt --report $(CONGESTION_DIR)/congestion.rpt \
+	  --log $(CONGESTION_DIR)/route.log --output $@ --title "$(PICTURE_NAME)"
 
 clean-flow:
 	rm -rf $(BUILD_FLOW)/results $(BUILD_FLOW)/logs $(BUILD_FLOW)/reports $(BUILD_FLOW)/objects $(STAMPS)
@@ -517,7 +620,7 @@ ECO_BASE_DEF = $(BASE_FINAL_DEF)
 ECO_BASE_GDS = $(BASE_FINAL_GDS)
 ECO_DEF = $(ECO_FINAL_DEF)
 ECO_GDS = $(ECO_FINAL_GDS)
-SPARE_TABLE = runs/spare_cells.rst
+SPARE_TABLE = $(if $(filter compact,$(VARIANT)),runs/compact_spare_cells.rst,runs/spare_cells.rst)
 include tests/eco.mk
 eco-check eco-check-fault: $(BASE_FINAL_DEF) $(BASE_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 spare-table: $(BASE_FINAL_DEF) $(if $(filter eco,$(LAYOUT)),$(ECO_FINAL_DEF))

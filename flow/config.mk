@@ -40,12 +40,17 @@ export KEEPOUT_SIZE = 170
 -include $(WORK_HOME)/outline.mk
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
-# Macros: two rows with channels of 60 um
+# Macros: two rows with channels of 60 um, each row as orientation, edge,
+# x limits, macros from west to east and the gap that gets two shares
 export MACRO_CHANNEL = 60
+export MACRO_ROWS = {R0 south {core core} {u_coef_sram_0 u_coef_sram_1 u_err_sram_0 u_bits_sram_0} 2} \
+	{MX north {core keepout} {u_coef_sram_2 u_coef_sram_3 u_err_sram_1 u_bits_sram_1} 2}
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 
-# Taps, every 14 um from either side
+# Taps, every 14 um from either side, with rows cut MACRO_HALO um around
+# each macro
+export MACRO_HALO = 2
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export TAP_PITCH = 28
 

@@ -3,9 +3,12 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
+set keepout_y [expr {[$die yMax] - [ord::microns_to_dbu $::env(KEEPOUT_SIZE)]}]
 
-# sort the placed macros into the two rows
+# Sort the placed macros into the south row, on the south channel, and the
+# north row, hung from the north channel or the keep-out. A row in the
+# middle of the core takes no pins.
 set south {}
 set north {}
 foreach inst [$block getInsts] {
@@ -13,9 +16,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[$box yMax] < $middle_y} {
+  if {[$box yMin] < [$core yMin] + 2 * $channel} {
     lappend south [list [$box xMin] [$box xMax] [$box yMax]]
-  } else {
+  } elseif {[$box yMax] > $keepout_y - 2 * $channel} {
     lappend north [list [$box xMin] [$box xMax] [$box yMin]]
   }
 }
@@ -89,8 +92,13 @@ set ::env(PLACE_PINS_ARGS) "-exclude top:$exclude_x-[ord::dbu_to_microns [$die x
   -exclude right:$exclude_y-[ord::dbu_to_microns [$die yMax]]"
 puts "Pins: $::env(PLACE_PINS_ARGS)"
 
-# Pins stay where release 1.3 placed them, each shape as it was, fixed, so
-# that the placer leaves them.
+# Pins stay where the layout's recorded positions put them, each shape as it
+# was, fixed, so that the placer leaves them. Without a file of positions
+# the placer puts them in the stretches above.
+if {![info exists ::env(PIN_POSITIONS)] || $::env(PIN_POSITIONS) eq ""} {
+  puts "Pins: no recorded positions, placed within the stretches"
+  return
+}
 set tech [ord::get_db_tech]
 set positions [open $::env(PIN_POSITIONS)]
 set fixed 0
@@ -122,4 +130,4 @@ foreach bterm [$block getBTerms] {
 if {$fixed != $signals} {
   error "Pins: $fixed recorded positions for $signals signal ports"
 }
-puts "Pins: $fixed pins fixed at the positions of release 1.3"
+puts "Pins: $fixed pins fixed at the recorded positions of $::env(PIN_POSITIONS)"

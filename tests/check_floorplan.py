@@ -2,13 +2,12 @@
 # Floorplan and scan check
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 45.0
 UTILIZATION_TOLERANCE = 1.5
-ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 KEEPOUT = 170.0
 CHANNEL = 60.0
@@ -24,13 +23,34 @@ PIN_EDGES = [
     (r"dm_", "north"),
     (r"scan_", "east"),
 ]
-CONFIG_TARGETS = {
+COMMON_SETTINGS = {
     "MIN_ROUTING_LAYER": "met1",
     "MAX_ROUTING_LAYER": "met4",
     "KEEPOUT_SIZE": "170",
     "MACRO_CHANNEL": "60",
-    "FLOORPLAN_UTILIZATION": "45",
-    "FLOORPLAN_ASPECT": "1.6",
+}
+MACRO_ORIENTATIONS = ("N", "FS")
+
+# The base layout's utilization is taken on the floorplan, as the outline was
+# sized. The compact outline is fixed by the chip's slot, so its utilization
+# is taken after placement, with the repair buffers in.
+PLANS = {
+    "base": {
+        "utilization": 45.0,
+        "utilization_of": "floorplan",
+        "aspect": 1.6,
+        "side_limit": None,
+        "macro_rows": True,
+        "settings": dict(COMMON_SETTINGS, FLOORPLAN_UTILIZATION="45", FLOORPLAN_ASPECT="1.6"),
+    },
+    "compact": {
+        "utilization": 61.0,
+        "utilization_of": "placed",
+        "aspect": None,
+        "side_limit": 2100.0,
+        "macro_rows": False,
+        "settings": dict(COMMON_SETTINGS, FLOORPLAN_UTILIZATION="61"),
+    },
 }
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
@@ -251,21 +271,78 @@ def keepout_box(design):
     return (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])
 
 
-def check_config(path, failures):
-    settings = {}
+def expand(text, settings, makefile_list, depth=0):
+    # Expand the few make functions that the settings use for their paths.
+    reference = re.compile(r"\$\(([^$()]*)\)")
+    while True:
+        match = reference.search(text)
+        if not match:
+            break
+        function, _, argument = match.group(1).strip().partition(" ")
+        words = argument.split()
+        if function == "dir" and words:
+            value = " ".join(os.path.dirname(word) + "/" for word in words)
+        elif function == "lastword":
+            value = words[-1] if words else ""
+        elif function == "abspath":
+            value = " ".join(os.path.abspath(word) for word in words)
+        elif not words and function == "MAKEFILE_LIST":
+            value = " ".join(makefile_list)
+        elif not words and function in settings and depth < 16:
+            value = expand(settings[function], settings, makefile_list, depth + 1)
+            if value is None:
+                return None
+        else:
+            return None
+        text = text[:match.start()] + value + text[match.end():]
+    return None if "$" in text else text
+
+
+def read_settings(path, settings, makefile_list):
+    # Read a settings file as make would, with included files in place and
+    # later assignments winning. An include that cannot be found is an error
+    # unless make would skip it too, and so is any line other than an
+    # assignment or an include, since its effect on the values is unknown.
+    makefile_list.append(os.path.abspath(path))
     with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    for name, value in CONFIG_TARGETS.items():
+        text = config.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].rstrip()
+        include = re.match(r"\s*(-|s)?include\s+(.+)$", line)
+        if include:
+            target = expand(include.group(2).strip(), settings, makefile_list)
+            if target is None or not os.path.isfile(target):
+                if include.group(1):
+                    continue
+                raise ValueError(f"{path}: cannot find the included {include.group(2).strip()}")
+            read_settings(target, settings, makefile_list)
+            continue
+        if not line.strip():
+            continue
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*([?:]?=)\s*(.*?)\s*$", line)
+        if not match:
+            raise ValueError(f"{path}: cannot parse {line.strip()!r}")
+        name, operator, value = match.groups()
+        if operator == "?=" and name in settings:
+            continue
+        if operator == ":=":
+            value = expand(value, settings, makefile_list) or value
+        settings[name] = value
+    return settings
+
+
+def check_config(path, plan, failures):
+    files = []
+    settings = read_settings(path, {}, files)
+    for name, value in plan["settings"].items():
         failures.check(settings.get(name) == value, f"config: {name} is {settings.get(name)!r}, not {value!r}")
     for name in ("IO_PLACER_H", "IO_PLACER_V"):
         failures.check(settings.get(name) in SIGNAL_LAYERS, f"config: {name} is {settings.get(name)!r}, not a signal layer")
-    print(f"check_floorplan: settings of {path} read")
+    included = [os.path.relpath(name) for name in files[1:]]
+    print(f"check_floorplan: settings of {path} read" + (f", with {', '.join(included)}" if included else ""))
 
 
-def check_utilization(design, masters, failures):
+def check_size(design, masters, plan, failures):
     core = core_box(design)
     keepout = keepout_box(design)
     keepout_core = (max(0.0, core[2] - keepout[0]) * max(0.0, core[3] - keepout[1]))
@@ -275,13 +352,22 @@ def check_utilization(design, masters, failures):
         width, height = masters[master]["size"]
         used += width * height
     utilization = 100 * used / free
+    target = plan["utilization"]
     print(f"check_floorplan: utilization {utilization:.1f}% ({used / 1e6:.3f} of {free / 1e6:.3f} mm2)")
-    failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization {utilization:.1f}%, target {UTILIZATION}% +-{UTILIZATION_TOLERANCE}")
+    failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                   f"utilization {utilization:.1f}%, target {target}% +-{UTILIZATION_TOLERANCE}")
+
     die = design["die"]
-    aspect = (die[2] - die[0]) / (die[3] - die[1])
-    print(f"check_floorplan: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
-    failures.check(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE, f"aspect {aspect:.3f}, not {ASPECT}")
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    print(f"check_floorplan: die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    if plan["aspect"]:
+        failures.check(abs(aspect - plan["aspect"]) <= plan["aspect"] * ASPECT_TOLERANCE,
+                       f"aspect {aspect:.3f}, not {plan['aspect']}")
+    if plan["side_limit"]:
+        for side, length in (("width", width), ("height", height)):
+            failures.check(length <= plan["side_limit"] + 1e-6,
+                           f"die {side} {length:.2f} um, over the side limit of {plan['side_limit']:.1f} um")
 
 
 def check_macros(design, masters, failures):
@@ -317,6 +403,94 @@ def check_macros(design, masters, failures):
         print(f"check_floorplan: {row_name} row gaps " + " ".join(f"{gap:.1f}" for gap in gaps) + " um")
         for gap in gaps:
             failures.check(gap >= CHANNEL, f"{row_name} row has a gap of {gap:.1f} um")
+
+
+
+def read_macro_places(path):
+    places = {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, master, x, y, orient = line.split()
+            places[name] = (master, int(x), int(y), orient)
+    if not places:
+        raise ValueError(f"no macro in {path}")
+    return places
+
+
+def block_macros(design, masters):
+    return {name: component_box(design, masters, name) for name, (master, place) in design["components"].items()
+            if masters[master]["class"].startswith("BLOCK")}
+
+
+def check_macro_places(design, masters, places, stage, failures):
+    macros = block_macros(design, masters)
+    scale = design["scale"]
+    moved = 0
+    for name, (master, x, y, orient) in sorted(places.items()):
+        if not failures.check(name in macros, f"macro {name} of the recorded places is not in the {stage} design"):
+            moved += 1
+            continue
+        found_master, place = design["components"][name]
+        found = (found_master, round(place[0] * scale), round(place[1] * scale), place[2])
+        if not failures.check(found == (master, x, y, orient),
+                              f"macro {name} is not at its recorded place in the {stage} design: "
+                              f"{found} against {(master, x, y, orient)}"):
+            moved += 1
+    unrecorded = sorted(set(macros) - set(places))
+    failures.check(not unrecorded, f"the {stage} design holds macros without a recorded place: {unrecorded}")
+    print(f"check_floorplan: {len(places) - moved} of {len(places)} macros at their recorded places "
+          f"in the {stage} design")
+
+
+def separation(box, other):
+    # Negative along an axis where the two overlap, so boxes that face each
+    # other are apart by the larger of the two figures.
+    return max(other[0] - box[2], box[0] - other[2]), max(other[1] - box[3], box[1] - other[3])
+
+
+def check_macro_clearances(design, masters, failures):
+    core = core_box(design)
+    die = design["die"]
+    keepout = keepout_box(design)
+    macros = block_macros(design, masters)
+    failures.check(len(macros) == 8, f"{len(macros)} macros, not 8")
+    narrowest = {"macro": None, "edge": None, "keep-out": None}
+
+    def note(kind, gap):
+        if narrowest[kind] is None or gap < narrowest[kind]:
+            narrowest[kind] = gap
+
+    # Orientation, grid, core, die edges and keep-out
+    for name, box in sorted(macros.items()):
+        orient = design["components"][name][1][2]
+        failures.check(orient in MACRO_ORIENTATIONS, f"{name} is {orient}, not N or FS")
+        failures.check(abs((box[0] - core[0]) / 0.46 - round((box[0] - core[0]) / 0.46)) < 1e-6 and
+                       abs((box[1] - core[1]) / 2.72 - round((box[1] - core[1]) / 2.72)) < 1e-6,
+                       f"{name} is off the placement grid")
+        failures.check(covers(core, box), f"{name} reaches outside the core")
+        edge = min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3])
+        note("edge", edge)
+        failures.check(edge >= CHANNEL - 1e-6, f"{name} is {edge:.2f} um from the die edge, under {CHANNEL}")
+        gap = max(separation(box, keepout))
+        note("keep-out", gap)
+        if failures.check(not overlaps(box, keepout), f"{name} reaches into the keep-out"):
+            failures.check(gap >= CHANNEL - 1e-6, f"{name} is {gap:.2f} um from the keep-out, under {CHANNEL}")
+
+    # Channels between macros that face each other
+    names = sorted(macros)
+    for index, name in enumerate(names):
+        for other in names[index + 1:]:
+            across_x, across_y = separation(macros[name], macros[other])
+            if across_x >= 0 and across_y >= 0:
+                continue
+            gap = max(across_x, across_y)
+            note("macro", gap)
+            failures.check(gap >= CHANNEL - 1e-6, f"{name} is {gap:.2f} um from {other}, under {CHANNEL}")
+    print("check_floorplan: narrowest channels " +
+          ", ".join(f"{value:.2f} um to the {kind}" if value is not None else f"none to the {kind}"
+                    for kind, value in narrowest.items()))
 
 
 def check_keepout(design, masters, failures):
@@ -614,41 +788,72 @@ def check_chains(design, masters, failures):
     failures.check(set(flops) <= enabled, f"{len(set(flops) - enabled)} flops take SCE from elsewhere")
 
 
+def check_layout_macros(design, masters, plan, places, stage, failures):
+    if plan["macro_rows"]:
+        check_macros(design, masters, failures)
+    else:
+        check_macro_clearances(design, masters, failures)
+    if places:
+        check_macro_places(design, masters, places, stage, failures)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before placement")
     parser.add_argument("--final", help="DEF of the final routed design, written from its database")
     parser.add_argument("--config", required=True, help="the flow's settings")
+    parser.add_argument("--layout", required=True, choices=sorted(PLANS), help="the layout whose plan applies")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pin-positions", help="pin shapes that every layout must keep")
+    parser.add_argument("--macro-places", help="recorded macro places, as flow/macro_places.py writes them")
     args = parser.parse_args()
+    plan = PLANS[args.layout]
+    print(f"check_floorplan: {args.layout} layout")
 
     failures = Failures()
     try:
         masters = read_lef(args.lef)
-        check_config(args.config, failures)
-        floorplan = read_def(args.floorplan)
-        print(f"check_floorplan: {args.floorplan} read, {len(floorplan['components'])} components")
-        check_utilization(floorplan, masters, failures)
-        placed = read_def(args.placed)
-        print(f"check_floorplan: {args.placed} read, {len(placed['components'])} components")
-        check_macros(placed, masters, failures)
-        check_keepout(placed, masters, failures)
-        check_pins(placed, failures)
+        check_config(args.config, plan, failures)
+        places = None
+        if args.macro_places:
+            places = read_macro_places(args.macro_places)
+        elif not plan["macro_rows"]:
+            failures.check(False, "recorded macro places were not given (--macro-places), "
+                           "so the macros could not be compared with them")
+        positions = None
         if args.pin_positions:
             positions = read_pin_positions(args.pin_positions)
+        else:
+            print("check_floorplan: no recorded pin positions given, pin positions were not compared")
+
+        floorplan = read_def(args.floorplan)
+        print(f"check_floorplan: {args.floorplan} read, {len(floorplan['components'])} components")
+        if plan["utilization_of"] == "floorplan":
+            check_size(floorplan, masters, plan, failures)
+        if places and not plan["macro_rows"]:
+            check_macro_places(floorplan, masters, places, "floorplan", failures)
+
+        placed = read_def(args.placed)
+        print(f"check_floorplan: {args.placed} read, {len(placed['components'])} components")
+        if plan["utilization_of"] == "placed":
+            check_size(placed, masters, plan, failures)
+        check_layout_macros(placed, masters, plan, places, "placed", failures)
+        check_keepout(placed, masters, failures)
+        check_pins(placed, failures)
+        if positions:
             check_pin_positions(placed, positions, placed["scale"], failures)
         check_chains(placed, masters, failures)
+
         if args.final:
             final = read_def(args.final)
             print(f"check_floorplan: {args.final} read, {len(final['components'])} components, "
                   f"{len(final['signal_wires'])} routed segments")
             failures.check(bool(final["signal_wires"]), f"{args.final} holds no routed wire")
-            check_macros(final, masters, failures)
+            check_layout_macros(final, masters, plan, places, "final", failures)
             check_keepout(final, masters, failures)
             check_pins(final, failures)
-            if args.pin_positions:
+            if positions:
                 check_pin_positions(final, positions, final["scale"], failures)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"check_floorplan: FAIL, cannot read the inputs: {error!r}")

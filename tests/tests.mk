@@ -1,6 +1,6 @@
 # Netlist checks of the project: scan shift and four-state reset
 
-VERIFY_DIR = $(BUILD)/verify
+VERIFY_DIR = $(if $(filter compact,$(VARIANT)),$(LAYOUT_HOME)/verify,$(BUILD)/verify)
 
 # The command comes from the tools' make include, with {top} and {files}
 # filled in by the scripts.

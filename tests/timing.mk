@@ -1,9 +1,15 @@
 # Timing checks of the platform set-up: RC correlation and stage margins
 
+# The project's timing checks run at CORE_PERIOD, so on the base layout they
+# read the extraction and report of the 90 MHz grade's sign-off run, and on
+# the compact derivative those of its own run at 80 MHz.
+ifeq ($(VARIANT),compact)
+TIMING_CHECK_DIR = $(LAYOUT_HOME)/rcfit
+SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
+else
 TIMING_CHECK_DIR = $(BUILD)/rcfit
-# The project's timing checks run at CORE_PERIOD, the 90 MHz grade's period, so they read
-# the extraction and report of that grade's sign-off run.
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)_90
+endif
 EXTRACTED_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
 EXTRACTED_SPEF = $(EXTRACTED_SPEF_DIR)/ss_100C_1v60.spef
 SIGNOFF_REPORT = $(SIGNOFF_OUT)/report.json
