@@ -1992,9 +1992,10 @@ at the 80 MHz grade (*Tavira-TR specification*, section Compact
 derivative). Its function, ports, clocks, modes, constraints and eight
 macros are those of release 1.5, and its limits are the 80 MHz grade's with
 a die area of at most 4,410,000 um2. Layout R20 of release 1.5 stays as it
-is and still rebuilds at its recorded hash. This part is the plan, written
-before the first trial was recorded. The trials follow under *Trials of the
-compact derivative*.
+is and still rebuilds at its recorded hash. This part is the plan. It was
+written before any trial was recorded, and where a trial changed it, it
+names the trial. The trials follow under *Trials of the compact
+derivative*.
 
 ``make VARIANT=compact`` runs the same scripts as the base layout with the
 settings of ``flow/compact.mk``, which includes ``flow/config.mk`` and
@@ -2044,8 +2045,8 @@ the margins of the base layout (5.52 um and 5.44 um).
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
 
-The south and north rows of R20 hold four macros each, 2,505 um with their
-channels, which no longer fits. A row of 2,089 um of core takes two
+The south and north rows of R20 hold four macros each, 2,505 um of macros
+alone and 2,805 um with five 60 um gaps, which no longer fits. A row of 2,089 um of core takes two
 512x32 macros and one 1024x8 macro with four gaps of 65 to 70 um, and the
 north row loses the 170 um of the keep-out. Two 512x32 macros are left
 over, and they stand in the middle of the core at its west and east ends.
@@ -2108,8 +2109,9 @@ instead of the die's north channel (``flow/macros.tcl``), which puts
 The logic stands in three joined parts: a south band between the south row
 and the middle macros (y 484 to 699 um in the east and to 810 um in the
 west), a north band between the middle macros and the north row (y 1,290 to
-1,616 um), and a column of 481 um between the two middle macros (x 809 to
-1,290 um) that joins them. The units are meant to stand as follows:
+1,616 um in the west, from 1,178 um in the east), and a column between the
+two middle macros that joins them. The column is 601 um between the macros
+(x 749 to 1,350 um) and 481 um between the soft blockages of their gaps. The units are meant to stand as follows:
 
 * The input FIFO and the resampler in the west of the south band, beside
   the AFE pins and the FFT sample gap at the south-west corner.
@@ -2147,7 +2149,7 @@ Channels
      - the demapper link (second gap) and the side pins, with the gap
        beside ``u_bits_sram_1`` running down to its lower edge
    * - West of ``u_err_sram_0``, east of ``u_err_sram_1``
-     - 60.3
+     - 60.3, 61.2
      - their write controls (left side) and read address (right side)
    * - Below each error-sum macro
      - 62.6
@@ -2206,8 +2208,11 @@ the derivative's floorplan DEF into
 ``signoff/tavira_tr_compact_layout.toml``. The straps are 2,100 um long
 where R20's are 3,073 um, and they carry the same power over 0.74 times the
 area. The drop along a strap fed at both ends grows with the power per unit
-length and the square of the half length, so the worst drop should be about
-0.63 times R20's 0.69%, near 0.45%, against the limit of 1.5%.
+length and the square of the half length, so the met5 share of the drop should be about
+0.63 times R20's. The drop in the met4 straps, rails and vias does not
+shrink and grows with the power density, 1.34 times. R20's worst drop was
+0.69% (run W22), so the derivative's should lie between 0.45% and 0.68%,
+against this level's limit of 1.5%.
 
 Link lengths
 ~~~~~~~~~~~~
@@ -2216,10 +2221,9 @@ Link lengths
 farthest cell that ends it, through buffers. On R20 (run W22's layout) the
 means are 1,813 um for the AFE samples, 1,746 um for the FFT samples,
 937 um for the FFT tones, 646 um for the demapper link and 1,415 um for
-scan. The derivative's die is 1,027 um narrower, and its units stand closer
-to their pins, so every link should come out shorter except the demapper
-link, whose output link stands at the head of the column about the same
-distance from the north edge.
+scan. The derivative's die is 973 um narrower, so the AFE, FFT sample and
+scan links should come out shorter. The tone and demapper links run up and
+down the column, about as far from their edges as in R20.
 
 Risks
 ~~~~~
@@ -2241,5 +2245,148 @@ Risks
   registers, change.
 * Decap. R20 placed 5,527 pF of decap, 2,750 pF of it beside the clock
   buffers and in the logic, the rest beside the macros. The derivative has
-  1.69 mm2 of free rows against R20's 3.15 mm2. The target of 2,750 pF needs
-  about 0.8 mm2, so it should still fit, with less beside the macros.
+  1.69 mm2 of free rows against R20's 3.15 mm2, of which about 1.0 mm2
+  lies in the logic. The target of 2,750 pF needs about 0.8 mm2 at the
+  3.4 fF/um2 of ``decap_12`` (51.7 fF on 15.0 um2), so it is tight.
+
+Trials of the compact derivative
+--------------------------------
+
+Each trial ran the derivative's flow from the floorplan through the tree,
+repair and the global route at 12.5 ns, on 8 threads. Slack is the flow's
+own after repair on the global routes, at ``ss_100C_1v60``. The tree
+figures come from ``flow/clock_tree_report.tcl`` on the global-routed
+database without workload activity, so the tree power is the clock cells'
+at the typical corner with every gate enabled, and is comparable only
+between rows of this table. The R20 row is the base layout's global route
+of the same flow, timed at 12.5 ns.
+
+.. list-table:: Trials at global route
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - WNS, TNS (ns)
+     - Worst path's unit
+     - Overflow, tightest area
+     - Utilization
+     - Hold buffers
+     - Cells below the pin
+     - Mean arrival (ns)
+     - Tree power (mW)
+   * - R20
+     - base layout, built at 11.111 ns
+     - +1.891, 0
+     - ``u_dm_link``
+     - 2, 102% in the logic
+     - 46.6%
+     - 215
+     - 8 to 10
+     - 3.161
+     - 9.50
+   * - C0
+     - the plan's first arrangement: the error-sum macros side by side in
+       the middle, 60 um apart
+     - +0.312, 0
+     - ``u_tone_pipeline``
+     - 2,794, 134% in the gap between the error-sum macros
+     - 61.3%
+     - 519
+     - 8 to 11
+     - 3.841
+     - 10.52
+   * - C1
+     - one error-sum macro at each end of the middle, the east one 50 um
+       lower, so that a 481 um column joins the bands
+     - +1.421, 0
+     - ``u_slope_estimator``
+     - 24, 107% at the north-west corner of ``u_err_sram_1``
+     - 61.2%
+     - 284
+     - 9 to 11
+     - 4.021
+     - 10.15
+   * - C2
+     - ``u_err_sram_1`` 60 um lower again, for the strip below
+       ``u_bits_sram_1``
+     - +1.139, 0
+     - ``u_tone_pipeline``
+     - 14, 103% in the south band above ``u_bits_sram_0``
+     - 61.3%
+     - 235
+     - 8 to 9
+     - 3.868
+     - 10.03
+   * - C3
+     - placement density 0.40 in place of 0.45
+     - +1.353, 0
+     - ``u_slope_estimator``
+     - 9, 98% below ``u_bits_sram_1``
+     - 61.4%
+     - 238
+     - 7 to 9
+     - 3.387
+     - 10.40
+   * - C4
+     - placement density 0.35
+     - +0.678, 0
+     - not read
+     - 23, 97% in the column
+     - 61.4%
+     - not read
+     - not read
+     - not read
+     - not read
+   * - C5
+     - C3 with 10 um of rows cut around every macro
+     - +1.258, 0
+     - not read
+     - 63, 98% at the east edge of ``u_err_sram_0``
+     - 61.5%
+     - not read
+     - not read
+     - not read
+     - not read
+
+Trial C0 missed by 0.789 ns after placement on the tone port's path to
+``u_tone_pipeline.tone_ready``. The flop stood at (960, 1,311) um, north
+of ``u_err_sram_0``, because the tone pipeline was pulled toward the
+output link at the north edge and the middle macros blocked the straight
+way from the tone gap. The global route showed the same cause from the
+other side: every wire between the two bands crossed through the 60 um gap
+between the two error-sum macros, which reached 134% of what the router
+can fill, with 2,794 tracks of overflow. C1 moved the two macros to the
+ends of the middle, so that a column of logic joins the bands above the
+tone and demapper gaps. The tone path then passed with +0.015 ns after
+placement, and the overflow fell to 24 tracks.
+
+The overflow of C1 lay at the corners of ``u_err_sram_1`` and in the strip
+between it and ``u_bits_sram_1``. C2 lowered the macro to widen the
+strip, which moved the overflow into the south band above
+``u_bits_sram_0``. Its cells of one track each lay at the read-port edges
+of the middle macros and in the column, where the logic is densest, so C3
+spread the cells thinner (density 0.40). C4 went on to 0.35, which
+lengthened the wires (demand up 6%) and raised the overflow to 23 tracks
+with half the slack. C5 cut rows 10 um around every macro, which narrowed
+the column beside ``u_err_sram_0`` and raised the overflow to 63 tracks.
+Both were dropped.
+
+C3 keeps 9 tracks of overflow on nine global routing cells, each over by
+one track, with no area above 100% of what detailed routing can fill (R20
+went to detailed routing with 2). Three attempts (C2, C4, C5) did not
+clear them, and each moved the overflow rather than removing it, so the
+derivative was routed from C3. Its pins were written to
+``flow/compact_pins.txt`` from C3's placement, and the layout from C3 with
+the pins fixed is C6, whose global route equals C3's.
+
+Layout C6
+~~~~~~~~~
+
+The decap step of C6 first stopped at 2,396 pF of the 2,750 pF target
+(design review row E12): with the macros on every side of the logic, the
+bands of 54.4 um around the macros' supply pins took the rows that the
+logic needed. The derivative counts 27.2 um around a macro's supply pins as
+the macro's (``DECAP_MACRO_BAND``), and C6 placed 2,750 pF in the logic and
+beside the clock buffers and 1,187 pF beside the macros, 3,937 pF in all
+(R20: 5,527 pF). The detailed router left no violation and antenna repair
+none.
