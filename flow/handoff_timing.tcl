@@ -11,9 +11,9 @@ read_db $::env(HANDOFF_DATABASE)
 read_spef $::env(HANDOFF_SPEF)
 puts "Hand-off: $corner read [llength [get_nets *]] nets and $::env(HANDOFF_SPEF)"
 
-# Count port budgets from the built tree, as sign-off does.
-set ::clock_tree_built 1
-source $::env(HANDOFF_SDC)
+# The view's port budgets count from a register clock pin, so the clocks are
+# propagated.
+read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # Write the model.

@@ -2,13 +2,16 @@
 # Hand-off views check
 
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import difflib
 import fnmatch
+import os
 import re
+import shlex
+import subprocess
 import sys
-import tkinter
 import tomllib
 from pathlib import Path
 
@@ -24,7 +27,8 @@ METAL_NUMBERS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 OUTPUT_LOAD_PF = 0.020
 FAST_SHARE = 0.8
 SDC_MODES = ["func", "shift"]
-SDC_HELPER = "/opt/signoff/sdc.tcl"
+HELPER_WORDS = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival")
+TIMER_SECONDS = 600
 TOLERANCE_NS = 1e-6
 
 # Functional port budgets on core_clk as shares of the core period, by port
@@ -78,12 +82,15 @@ def rtl_ports(path):
 
 
 def read_keepout_size(path):
-    with open(path) as lines:
-        for line in lines:
-            match = re.match(r"\s*export\s+KEEPOUT_SIZE\s*=\s*([\d.]+)", line)
-            if match:
-                return float(match.group(1))
-    return None
+    """KEEPOUT_SIZE as make sets it from the layout's settings, with every file that they include."""
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    rule = "handoff-keepout-size:\n\t@echo $(KEEPOUT_SIZE)\n"
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", str(path), "-f", "-", "handoff-keepout-size"],
+                            input=rule, capture_output=True, text=True, env=environment)
+    value = result.stdout.strip()
+    if result.returncode != 0 or not is_number(value):
+        raise ValueError(f"make reads no KEEPOUT_SIZE from {path}: {(result.stderr.strip() or value or 'empty')[:200]}")
+    return float(value)
 
 
 def read_def(path):
@@ -525,10 +532,105 @@ def check_liberty(views, design, corners, ports):
                    f"{slower}'s {outputs[slower]:.3f} ns, as written with its own corner alone")
 
 
+class Substitution:
+    """A bracketed word of a Tcl script, with the commands inside it."""
+
+    def __init__(self, commands):
+        self.commands = commands
+
+
+BARE_WORD_END = " \t\r\n;]"
+
+
+def parse_word(text, position):
+    """One word of a Tcl script from its first character: braced, quoted, bracketed or bare."""
+    char = text[position]
+    if char == "{":
+        depth = 0
+        for end in range(position, len(text)):
+            if text[end] == "{" and text[end - 1] != "\\":
+                depth += 1
+            elif text[end] == "}" and text[end - 1] != "\\":
+                depth -= 1
+                if depth == 0:
+                    return text[position + 1:end], end + 1
+        raise ValueError(f"an open brace at character {position}")
+    if char == '"':
+        end = position + 1
+        while end < len(text) and (text[end] != '"' or text[end - 1] == "\\"):
+            end += 1
+        if end == len(text):
+            raise ValueError(f"an open quote at character {position}")
+        if any(mark in text[position + 1:end] for mark in "[$\\"):
+            raise ValueError(f"a substitution in quotes at character {position}")
+        return text[position + 1:end], end + 1
+    if char == "[":
+        commands, end = parse_script(text, position + 1, "]")
+        return Substitution(commands), end
+    end = position
+    while end < len(text) and text[end] not in BARE_WORD_END and text[end:end + 2] != "\\\n":
+        if text[end] in "[{$\\\"":
+            raise ValueError(f"a substitution in the word at character {position}: {text[position:end + 1]}")
+        end += 1
+    if end == position:
+        raise ValueError(f"a stray {text[position]!r} at character {position}")
+    return text[position:end], end
+
+
+def parse_script(text, position=0, closing=None):
+    """Commands of a Tcl script without variables, such as the timer writes: each a list of words. A backslash at a
+    line's end joins the lines."""
+    commands = []
+    words = []
+    while position < len(text):
+        char = text[position]
+        if char == "\\" and text[position + 1:position + 2] == "\n":
+            position += 2
+        elif char in " \t\r":
+            position += 1
+        elif char in "\n;" or char == closing:
+            if words:
+                commands.append(words)
+                words = []
+            position += 1
+            if char == closing:
+                return commands, position
+        elif char == "#" and not words:
+            end = text.find("\n", position)
+            position = len(text) if end < 0 else end
+        else:
+            word, position = parse_word(text, position)
+            if position < len(text) and text[position] not in BARE_WORD_END and text[position:position + 2] != "\\\n":
+                raise ValueError(f"no space after the word at character {position}")
+            words.append(word)
+    if closing:
+        raise ValueError(f"an open bracket, no closing {closing}")
+    if words:
+        commands.append(words)
+    return commands, position
+
+
+OBJECT_COMMANDS = {"get_clocks", "get_ports", "get_pins", "get_cells", "get_nets", "get_lib_cells", "list"}
+
+
+def object_names(word):
+    """Names of the objects that a word of the timer's SDC gives, such as [get_pins {a/CLK}] or a list of them."""
+    if isinstance(word, str):
+        return word.split()
+    if len(word.commands) != 1 or word.commands[0][0] not in OBJECT_COMMANDS:
+        raise ValueError(f"[{' '.join(str(part) for part in word.commands[0][:1])} ...] gives no objects")
+    names = []
+    for part in word.commands[0][1:]:
+        if isinstance(part, str) and part.startswith("-"):
+            raise ValueError(f"{word.commands[0][0]} {part} is an option that the check does not read")
+        names += object_names(part)
+    return names
+
+
 def is_number(word):
     try:
         float(word)
-    except ValueError:
+    except (TypeError, ValueError):
         return False
     return True
 
@@ -546,113 +648,103 @@ def sdc_arguments(words, valued, flags):
             options[word] = words.pop(0)
         elif word in flags:
             options[word] = True
-        elif word.startswith("-") and not is_number(word):
+        elif isinstance(word, str) and word.startswith("-") and not is_number(word):
             raise ValueError(f"unknown option {word}")
         else:
             positional.append(word)
     return options, positional
 
 
-def run_sdc(path, ports, design):
-    """Clocks, port delays and maximum delays of an SDC, run in a plain Tcl interpreter without CORE_PERIOD."""
-    interpreter = tkinter.Tcl()
-    interpreter.eval("unset -nocomplain ::env(CORE_PERIOD)")
+# Commands of the timer's SDC that hold nothing that the check judges
+SDC_UNREAD = {"current_design", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis",
+              "set_driving_cell", "set_load", "set_max_transition", "set_timing_derate", "set_false_path"}
+
+
+def read_written_sdc(path):
+    """Clocks, port delays with their reference pins, and maximum delays of the SDC that the timer wrote back."""
+    commands, _ = parse_script(path.read_text())
     clocks = {}
     delays = []
     max_delays = []
-    problems = []
-
-    def split(values):
-        return [name for value in values for name in interpreter.splitlist(value)]
-
-    def get_ports(*patterns):
-        found = []
-        for pattern in split(patterns):
-            names = [name for name in ports if fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))]
-            if not names:
-                raise ValueError(f"get_ports {pattern} matches no port of the RTL")
-            found += names
-        return tuple(found)
-
-    def get_clocks(*patterns):
-        names = split(patterns)
-        unknown = [name for name in names if name not in clocks]
-        if unknown:
-            raise ValueError(f"get_clocks {' '.join(unknown)} names no clock defined so far")
-        return tuple(names)
-
-    def get_property(target, name):
-        if name != "period" or target not in clocks:
-            raise ValueError(f"get_property {target} {name} is not a clock's period")
-        return clocks[target]
-
-    def create_clock(*words):
-        options, positional = sdc_arguments(words, {"-name", "-period", "-waveform"}, {"-add"})
-        clocks[options.get("-name") or split(positional)[0]] = float(options["-period"])
-
-    def port_delay(kind):
-        def command(*words):
+    for words in commands:
+        name = words[0]
+        if name == "create_clock":
+            options, positional = sdc_arguments(words[1:], {"-name", "-period", "-waveform"}, {"-add"})
+            clock = options.get("-name") or object_names(positional[0])[0]
+            clocks[clock] = float(options["-period"])
+        elif name in ("set_input_delay", "set_output_delay"):
             options, positional = sdc_arguments(
-                words, {"-clock", "-reference_pin"},
+                words[1:], {"-clock", "-reference_pin"},
                 {"-max", "-min", "-rise", "-fall", "-add_delay", "-clock_fall", "-network_latency_included",
                  "-source_latency_included"})
-            if len(positional) != 2:
-                raise ValueError(f"set_{kind}_delay takes a delay and ports, not {' '.join(positional)}")
-            bound = "max" if "-max" in options else "min" if "-min" in options else "both"
-            for port in split(positional[1:]):
-                delays.append((kind, port, options.get("-clock"), bound, float(positional[0])))
-        return command
+            if len(positional) != 2 or not is_number(positional[0]):
+                raise ValueError(f"{name} takes a delay and ports, not {len(positional)} words")
+            clock = object_names(options["-clock"])[0] if "-clock" in options else None
+            reference = " ".join(object_names(options["-reference_pin"])) if "-reference_pin" in options else None
+            side = "max" if "-max" in options else "min" if "-min" in options else "both"
+            kind = name.split("_")[1]
+            for port in object_names(positional[1]):
+                delays.append((kind, port, clock, side, float(positional[0]), reference))
+        elif name == "set_max_delay":
+            _, positional = sdc_arguments(words[1:], {"-from", "-to", "-through"},
+                                          {"-ignore_clock_latency", "-rise", "-fall", "-reset_path"})
+            if len(positional) != 1 or not is_number(positional[0]):
+                raise ValueError(f"set_max_delay takes one delay, not {len(positional)} words")
+            max_delays.append(float(positional[0]))
+        elif name not in SDC_UNREAD:
+            raise ValueError(f"{name} is a command that the check does not read")
+    return {"clocks": clocks, "delays": delays, "max_delays": max_delays}
 
-    def set_max_delay(*words):
-        _, positional = sdc_arguments(words, {"-from", "-to", "-through"},
-                                      {"-ignore_clock_latency", "-rise", "-fall", "-reset_path"})
-        if len(positional) != 1:
-            raise ValueError(f"set_max_delay takes one delay, not {' '.join(positional)}")
-        max_delays.append(float(positional[0]))
 
-    def source(name):
-        if name != SDC_HELPER:
-            raise ValueError(f"sources {name}, which a hand-off view cannot assume")
-        interpreter.eval("proc at_mean_arrival {clock} { list -clock $clock }")
+def read_registers(path):
+    """Register clock pins by clock, as the timer lists them."""
+    registers = {}
+    for line in path.read_text().splitlines():
+        clock, pin = line.split(None, 1)
+        registers.setdefault(clock, set()).add(pin)
+    return registers
 
-    def accept(*words):
-        return ""
 
-    def objects(*patterns):
-        return tuple(split(patterns))
+def timer_problems(log, messages):
+    """Errors of a timer session, and its warnings of a constraint that matches nothing."""
+    problems = []
+    for line in log.read_text(errors="replace").splitlines():
+        code = re.search(r"\[(ERROR|WARNING) (\S+)\]", line)
+        if line.startswith("Error") or (code and (code.group(1) == "ERROR" or code.group(2) in messages)):
+            problems.append(line.strip())
+    return problems
 
-    commands = {
-        "get_ports": get_ports, "get_clocks": get_clocks, "get_property": get_property,
-        "create_clock": create_clock, "set_input_delay": port_delay("input"), "set_output_delay": port_delay("output"),
-        "set_max_delay": set_max_delay, "source": source, "get_pins": objects, "get_lib_cells": objects,
-        "all_inputs": lambda: tuple(name for name, direction in ports.items() if direction == "input"),
-        "all_outputs": lambda: tuple(name for name, direction in ports.items() if direction == "output"),
-        "current_design": lambda: design,
-    }
-    for name in ("set_clock_uncertainty", "set_case_analysis", "set_driving_cell", "set_load", "set_max_transition",
-                 "set_timing_derate", "set_false_path"):
-        commands[name] = accept
 
-    # A Python error reaches Tcl without its message, so keep the message.
-    def recording(command):
-        def call(*words):
+def read_in_timer(views, grades, timer, design, work, jobs):
+    """Read each SDC view alone in the timer, on the netlist view, several at once. CORE_PERIOD is taken out of the
+    environment, so that a view that still reads it stops."""
+    work.mkdir(parents=True, exist_ok=True)
+    environment = {name: value for name, value in os.environ.items() if name != "CORE_PERIOD"}
+    sessions = {}
+    for grade in grades:
+        for mode in SDC_MODES:
+            stem = work / f"{grade}_{mode}"
+            for old in (f"{stem}.log", f"{stem}.sdc", f"{stem}.registers"):
+                Path(old).unlink(missing_ok=True)
+            sessions[(grade, mode)] = dict(environment, HANDOFF_LIBS=" ".join(timer["libs"]),
+                                           HANDOFF_NETLIST=str(views / f"netlist/{design}.v"), HANDOFF_DESIGN=design,
+                                           HANDOFF_SDC=str(views / f"sdc/{grade}/{mode}.sdc"),
+                                           HANDOFF_WRITTEN=f"{stem}.sdc", HANDOFF_REGISTERS=f"{stem}.registers")
+
+    def run(key):
+        stem = work / f"{key[0]}_{key[1]}"
+        with open(f"{stem}.log", "w") as log:
             try:
-                return command(*words)
-            except (ValueError, KeyError, IndexError) as problem:
-                problems.append(str(problem))
-                raise
-        return call
+                status = subprocess.run(shlex.split(timer["command"]), env=sessions[key], stdout=log,
+                                        stderr=subprocess.STDOUT, timeout=TIMER_SECONDS).returncode
+            except (OSError, subprocess.TimeoutExpired) as problem:
+                log.write(f"Error: the timer did not run: {problem}\n")
+                status = None
+        print(f"SDC {key[0]} {key[1]}: read in the timer, log {stem}.log", flush=True)
+        return key, status, stem
 
-    interpreter.eval("rename source ::tcl_source")
-    for name, command in commands.items():
-        interpreter.createcommand(name, recording(command))
-    try:
-        interpreter.eval(f"::tcl_source {{{path}}}")
-    except tkinter.TclError as problem:
-        where = re.search(r"line (\d+)\)", interpreter.eval("set ::errorInfo"))
-        message = str(problem) or (problems[-1] if problems else "an error without a message")
-        return None, f"stops at line {where.group(1) if where else '?'}: {message}"
-    return {"clocks": clocks, "delays": delays, "max_delays": max_delays}, None
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        return {key: (status, stem) for key, status, stem in pool.map(run, sessions)}
 
 
 def read_grade_limits(path):
@@ -681,9 +773,26 @@ def check_max_delays(label, found, bound):
            f"{len(found)} of them" + (f", but at {', '.join(wrong)} ns" if wrong else ""))
 
 
-def check_sdc(views, grade_limits, ports, design):
-    for limits_path in grade_limits:
-        grade = limits_path.name.removesuffix(".limits.toml")
+def check_references(label, delays, registers):
+    """Every port budget of a clock counts from one reference pin, a clock pin of one of that clock's registers."""
+    for clock in sorted({clock for _, _, clock, _, _, _ in delays}):
+        budgets = [(port, reference) for _, port, on, _, _, reference in delays if on == clock]
+        pins = sorted({reference for _, reference in budgets if reference})
+        plain = sorted({port for port, reference in budgets if not reference})
+        clocked = registers.get(clock, set())
+        strange = [pin for pin in pins if pin not in clocked]
+        problems = ([f"{len(pins)} reference pins"] if len(pins) > 1 else []) \
+            + ([f"none on {', '.join(plain[:4])}"] if plain else []) \
+            + [f"{pin} is no clock pin of a {clock} register" for pin in strange]
+        report(not problems, f"SDC {label}: the {len(budgets)} port budgets on {clock} count from "
+               f"{', '.join(pins) or 'no pin'}, a clock pin of one of its {len(clocked)} registers"
+               + (f", but {'; '.join(problems)}" if problems else ""))
+
+
+def check_sdc(views, grade_limits, timer, design, work, jobs):
+    grades = [path.name.removesuffix(".limits.toml") for path in grade_limits]
+    sessions = read_in_timer(views, grades, timer, design, work, jobs)
+    for limits_path, grade in zip(grade_limits, grades):
         periods, bound = read_grade_limits(limits_path)
         core_period = periods["func"].get("core_clk")
         if not report(core_period is not None and bound is not None,
@@ -697,17 +806,40 @@ def check_sdc(views, grade_limits, ports, design):
                      if "CORE_PERIOD" in line or "env(" in line]
             report(not reads, f"SDC {label}: reads nothing from the environment"
                    + (f", but CORE_PERIOD or env( on {', '.join(reads[:4])}" if reads else ""))
-            found, problem = run_sdc(path, ports, design)
-            if not report(found is not None, f"SDC {label}: runs without CORE_PERIOD"
-                          + (f", but {problem}" if problem else "")):
+            helper = [f"line {number}" for number, line in enumerate(text.splitlines(), 1)
+                      if line.lstrip().startswith("source ") or any(word in line for word in HELPER_WORDS)]
+            report(not helper, f"SDC {label}: sources no file and calls no sign-off helper"
+                   + (f", but on {', '.join(helper[:4])}" if helper else ""))
+
+            # the view alone in the timer
+            status, stem = sessions[(grade, mode)]
+            log = Path(f"{stem}.log")
+            problems = timer_problems(log, timer["messages"]) if log.is_file() else [f"no log at {log}"]
+            if status != 0:
+                problems.append(f"exit status {status}")
+            written = Path(f"{stem}.sdc")
+            if not written.is_file() or not Path(f"{stem}.registers").is_file():
+                problems.append(f"no SDC written back to {written}")
+            if not report(not problems, f"SDC {label}: read alone by the timer on the netlist view, without "
+                          "CORE_PERIOD or the sign-off helper, with no error and no constraint that matches nothing"
+                          + (f", but {'; '.join(problems[:4])}" if problems else "")):
                 continue
+            try:
+                found = read_written_sdc(written)
+                registers = read_registers(Path(f"{stem}.registers"))
+            except (ValueError, IndexError, KeyError) as problem:
+                report(False, f"SDC {label}: the timer's copy {written} can't be read, {problem}")
+                continue
+            print(f"SDC {label}: the timer's copy has {len(found['clocks'])} clocks, {len(found['delays'])} port "
+                  f"delays and {len(found['max_delays'])} maximum delays")
             check_clocks(label, found["clocks"], periods[mode])
             check_max_delays(label, found["max_delays"], bound)
+            check_references(label, found["delays"], registers)
             if mode != "func":
                 continue
 
             # port budgets on the core clock
-            budgets = [(port, value) for kind, port, clock, side, value in found["delays"]
+            budgets = [(port, value) for kind, port, clock, side, value, _ in found["delays"]
                        if clock == "core_clk" and side in ("max", "both")]
             grouped = set()
             for group, share, member in CORE_BUDGETS:
@@ -845,7 +977,7 @@ def main():
     parser.add_argument("--views", type=Path)
     parser.add_argument("--rtl")
     parser.add_argument("--def", dest="def_file")
-    parser.add_argument("--config", help="the flow's settings, for the keep-out size")
+    parser.add_argument("--config", type=Path, help="the layout's settings, for the keep-out size")
     parser.add_argument("--corners", nargs="+")
     parser.add_argument("--source-gds", type=Path, help="the GDS as the flow streams it")
     parser.add_argument("--signoff-report", type=Path, nargs="+",
@@ -856,6 +988,13 @@ def main():
                              "timing models are the views")
     parser.add_argument("--grade-models", type=Path,
                         help="folder of the timing models written with each grade's constraints, GRADE/DESIGN_CORNER.lib")
+    parser.add_argument("--timer", help="command that runs the timer's script of a view alone, given its settings in the "
+                        "environment")
+    parser.add_argument("--timer-libs", nargs="+", help="Liberty of the cells and SRAMs for the timer")
+    parser.add_argument("--unmatched-messages", nargs="+",
+                        help="codes of the timer's warnings of a constraint that matches nothing")
+    parser.add_argument("--jobs", type=int, default=1, help="timer sessions at once")
+    parser.add_argument("--work", type=Path, help="folder for the timer's logs and its copies of the SDC views")
     parser.add_argument("--design", default="tavira_tr")
     parser.add_argument("--write-bad-gds", nargs=2, type=Path, metavar=("GOOD", "BAD"),
                         help="write a GDS with a cell in the keep-out corner for the fault case, and check nothing")
@@ -864,7 +1003,7 @@ def main():
         write_bad_gds(*arguments.write_bad_gds)
         return
     needed = ["views", "rtl", "def_file", "config", "corners", "source_gds", "signoff_report", "grade_limits",
-              "grade_models"]
+              "grade_models", "timer", "timer_libs", "unmatched_messages", "work"]
     absent = [name for name in needed if getattr(arguments, name) is None]
     if absent:
         parser.error("missing " + ", ".join("--" + name.replace("_file", "").replace("_", "-") for name in absent))
@@ -905,7 +1044,11 @@ def main():
 
     # keep-out corner
     units, die, blockages = read_def(arguments.def_file)
-    keepout = read_keepout_size(arguments.config)
+    try:
+        keepout = read_keepout_size(arguments.config)
+    except (OSError, ValueError) as problem:
+        print(f"inputs: {problem}")
+        keepout = None
     if not report(die is not None and keepout is not None,
                   f"inputs: die {die} in {arguments.def_file}, keep-out of {keepout} um in {arguments.config}"):
         sys.exit(f"Hand-off check: {len(failures)} failed, the die or the keep-out is unknown")
@@ -922,7 +1065,8 @@ def main():
 
     check_liberty(views, design, arguments.corners, ports)
     check_grade_models(views, design, arguments.corners, arguments.grade_models, grades)
-    check_sdc(views, arguments.grade_limits, ports, design)
+    timer = {"command": arguments.timer, "libs": arguments.timer_libs, "messages": set(arguments.unmatched_messages)}
+    check_sdc(views, arguments.grade_limits, timer, design, arguments.work, max(1, arguments.jobs))
 
     # SPEF
     for name in arguments.corners:
