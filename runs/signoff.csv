@@ -29,3 +29,18 @@ tavira_tr_90,setup_slack_ns,0.921341
 tavira_tr_90,synth_cells,38708
 tavira_tr_90,timed_endpoints,23720
 tavira_tr_90,wire_length_um,2.50097e+06
+tavira_tr_compact,bench_resample_cycles,4096
+tavira_tr_compact,bench_symbol_cycles,2056
+tavira_tr_compact,cell_area_um2,519188
+tavira_tr_compact,core_area_um2,4.36354e+06
+tavira_tr_compact,die_area_um2,4.40945e+06
+tavira_tr_compact,excepted_endpoints,1278
+tavira_tr_compact,exceptions,22
+tavira_tr_compact,hold_slack_ns,0.091029
+tavira_tr_compact,max_delays_ns,12.5
+tavira_tr_compact,period_ns,12.5
+tavira_tr_compact,power_mw,79.1138
+tavira_tr_compact,setup_slack_ns,1.30821
+tavira_tr_compact,synth_cells,38708
+tavira_tr_compact,timed_endpoints,23720
+tavira_tr_compact,wire_length_um,2.67461e+06
