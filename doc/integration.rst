@@ -268,9 +268,24 @@ budget, and the block meets the rest of the period. Every input is driven by
 
 ``func`` holds ``scan_en`` and ``scan_mode`` low, and ``shift`` holds both
 high with both clocks at 20 MHz. The Liberty views are written in ``func``.
-Minimum delays are 0 ns. The SDCs take the mean clock arrival from the
-sign-off command's SDC helper. Where you lack it, take the budgets from
-this table.
+Minimum delays are 0 ns. Each port budget counts from a reference pin of
+its clock, a register clock pin whose arrival lies within a few
+picoseconds of the clock's mean arrival at every corner, and the SDC views
+name these pins, so that they read into any timer without the sign-off
+command's SDC helper.
+
+.. list-table:: Reference pins of the port budgets
+   :header-rows: 1
+
+   * - Layout
+     - ``core_clk``
+     - ``afe_clk``
+   * - Base (R20)
+     - ``u_dm_link.g_entry[15].word[46]$_DFF_P_/CLK``
+     - ``u_afe_fifo.g_word[0].word_data[13]$_DFF_P_/CLK``
+   * - Compact derivative (C6)
+     - ``u_tone_pipeline.stage_tone[9]$_DFF_PP0_/CLK``
+     - ``u_afe_fifo.g_word[3].word_data[6]$_DFF_P_/CLK``
 
 Clocks
 ------
@@ -543,3 +558,125 @@ What the figures rest on
 * The block holds 5.5 nF of decap between its rails (1.67 mm2 of decap
   cells), an estimate from an AC simulation of each cell at ``tt``. The
   capacitance inside the SRAMs is not known and not counted.
+
+Compact derivative
+------------------
+
+The compact derivative, ``tavira_tr_compact``, is the 80 MHz grade laid out
+for the two-line chip's slot. Its ports, clocks, constraints and timing
+budgets are those of ``tavira_tr`` in the sections above, and it has no
+90 MHz grade. What differs is the outline, the places of the pins, macros
+and feed points, and the figures measured on its layout. You build it and
+its views with ``make VARIANT=compact``.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The block is placed in R0 with its origin at the lower-left corner of the
+die. The abstract is a rectangle of 2,099.90 x 2,099.84 um (4.41 mm2) of
+class ``BLOCK``. The keep-out for the monitor is the corner from
+(1,929.90, 1,929.84) to (2,099.90, 2,099.84) um, with the same rules as in
+the base layout: no pin on the 170 um of either edge beside it, and no
+shape of the block on any layer inside it.
+
+Pins
+~~~~
+
+Every signal pin keeps the edge and layer that it has in the base layout,
+and the links keep their order along each edge. The exact shapes are
+listed in ``flow/compact_pins.txt`` (database units of 1 nm, lower-left and
+upper-right corners), and the abstract carries them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Span of pin centres (um)
+   * - ``afe_*`` (18)
+     - west, met3
+     - y 1,187.6 to 1,242.0
+   * - ``fft_smp_*`` (18)
+     - south, met2
+     - x 54.5 to 70.2
+   * - ``fft_tone_*`` (47), ``core_clk``, ``core_rst_n``
+     - south, met2
+     - x 754.6 to 823.6 (``core_clk`` at 814.4)
+   * - ``dm_*`` (51)
+     - north, met2
+     - x 777.6 to 823.6
+   * - ``scan_*`` (24)
+     - east, met3
+     - y 564.7 to 1,421.5
+
+Supply and feed points
+~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the last 10 um of the horizontal met5 straps at the
+west and east die edges, 1.6 um wide, on the base layout's pitch: ``VDD``
+at y = 32.64 + 108.8 n um and ``VSS`` at y = 87.04 + 108.8 n um. The
+northernmost ``VDD`` and ``VSS`` straps end at the keep-out and have a west
+pin alone. Sign-off feeds the nets at these pins and nowhere else
+(``signoff/tavira_tr_compact_layout.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - West pins (x = 5.00 um)
+     - East pins (x = 2,094.90 um)
+   * - ``VDD``
+     - 19, y 32.64 to 1,991.04
+     - 18, y 32.64 to 1,882.24
+   * - ``VSS``
+     - 19, y 87.04 to 2,045.44
+     - 17, y 87.04 to 1,827.84
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_coef_sram_0``, ``u_coef_sram_1``, ``u_bits_sram_0``
+     - R0
+     - (70.84, 68.00), (824.32, 68.00), (1,572.74, 68.00)
+   * - ``u_coef_sram_2``, ``u_coef_sram_3``, ``u_bits_sram_1``
+     - MX
+     - (70.84, 1,615.68), (824.32, 1,615.68), (1,572.74, 1,422.56)
+   * - ``u_err_sram_0``, ``u_err_sram_1``
+     - R0
+     - (65.78, 873.12), (1,350.10, 761.60)
+
+The macros block met1 to met4 over their area as in the base layout, and
+the chip may route over the block on met5 between the supply straps.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The figures below come from run W23 on layout C6, at 12.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C6
+   * - ``core_clk`` mean arrival at the registers, ss / tt / ff
+     - 3.33 / 1.86 / 1.24 ns
+   * - ``afe_clk`` mean arrival at the registers, ss / tt / ff
+     - 1.32 / 0.73 / 0.49 ns
+   * - Hold that an input needs in the ff view, ``core_clk`` / ``afe_clk``
+     - up to 1.100 ns (``fft_tone_data[12]``) / 0.316 ns (``afe_data[11]``)
+   * - Setup and hold slack inside the block
+     - +1.308 ns, +0.091 ns
+   * - Workload power, with the macros' 42 mW
+     - 79.11 mW
+   * - Static drop from the met5 pins, ``VDD`` / ``VSS``
+     - 0.40% / 0.37%
+
+The Liberty, SPEF and SDC views come from ``make VARIANT=compact
+handoff`` in ``build/compact/handoff/views``, with the same names as the
+base layout's.

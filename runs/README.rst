@@ -639,6 +639,39 @@ the keep-out.
      - 0
      - 46.4%
      - ``release_1_5.rst``
+   * - C0 to C5
+     - 23f10e6 (settings of each trial in the implementation notes)
+     - global route of the compact derivative at 12.5 ns
+     - 0 (+0.312 to +1.421)
+     - 0
+     - 
+     - 2,794, 24, 14, 9, 23, 63
+     - 
+     - 61.2% to 61.5%
+     - ``release_1_6.rst``
+   * - C6
+     - 23f10e6
+     - compact derivative, trial C3 with its pins fixed and a decap band of
+       27.2 um, to GDS
+     - 0 (+1.308 at 12.5 ns)
+     - 0
+     - +0.091
+     - 9 (global route)
+     - 0
+     - 61.2%
+     - ``release_1_6.rst``
+   * - W23
+     - 23f10e6
+     - ``make VARIANT=compact signoff-steps SIGNOFF_FLAGS=--record`` on C6
+       in the working tree, SIGNOFF PASS for ``tavira_tr_compact``, 12 of
+       12 project steps; hand-off views 0 failed, 20 bad views failing
+     - 0 (+1.308)
+     - 0
+     - +0.091
+     - 
+     - 0
+     - 61.2%
+     - ``release_1_6.rst``
    * - CI
      - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f,
        040ac03, aae74da, 897a323, 04e5212, 54967e3, 34ad710
@@ -663,7 +696,8 @@ the layout of release 1.1, run W11 from R15, the layout of release 1.2,
 run W14 from R16, run W18 from R18, run W19 from R19, the layout of
 release 1.4, and run W21 from R20, the layout of release 1.5, with the
 figures of both speed grades under their names ``tavira_tr`` and
-``tavira_tr_90``. The messages of commits b111038 and 040ac03 call the short
+``tavira_tr_90``. Run W23 added the compact derivative's figures from C6
+under ``tavira_tr_compact``. The messages of commits b111038 and 040ac03 call the short
 sign-off runs of release 1.4 Q1 to Q5; the records name them Y1 to Y4,
 since Q1 to Q15 name earlier runs.
 
@@ -673,6 +707,10 @@ with its signal wires hidden: the macros, the logic cells, the decap, the
 spare clusters, the met4 and met5 supply straps, the pins on each edge and
 the keep-out, with a legend drawn in. ``tavira_tr_clock.png`` shows R20's
 ``core_clk`` tree by level over the floorplan. ``tavira_tr_base.png`` and
+``tavira_tr_compact_placed.png``, ``tavira_tr_compact_routed.png``,
+``tavira_tr_compact_clock.png`` and ``tavira_tr_compact_congestion.png``
+show the compact derivative: layout C6's placement, layout C6, its tree and
+its global route's demand over capacity. ``tavira_tr_base.png`` and
 ``tavira_tr_eco.png`` show layout R16 with its clusters and the ECO of R17,
 as release 1.3 recorded them.
 

@@ -8,7 +8,9 @@ estimates the sampling-clock drift from the phase change of the coefficient
 updates, and closes a second-order loop back to the NCO. It is one flat
 level, `tavira_tr`, of about 39,000 cells and eight SRAM macros in sky130hd
 at an 80 MHz core clock, with a 90 MHz speed grade on the same layout, on a
-die of 3,072.80 x 1,920.32 um.
+die of 3,072.80 x 1,920.32 um. A compact derivative, `tavira_tr_compact`,
+lays the same netlist out on 2,099.90 x 2,099.84 um for the two-line chip
+and is signed off at 80 MHz.
 
 ![Routed layout R20 with its signal wires hidden](runs/tavira_tr_routed.png)
 
@@ -17,6 +19,62 @@ macros, logic cells and decap, the 44 clusters of spare cells, the met4 and
 met5 supply straps, the signal and supply pins on each edge, and the
 keep-out in the north-east corner. `runs/tavira_tr_clock.png`, drawn by
 `make picture-clock`, shows its `core_clk` tree by level.*
+
+## Release 1.6
+
+**Release 1.6** adds the compact derivative, `tavira_tr_compact`: the
+80 MHz grade's netlist in the two-line chip's slot of at most 2,100 um on
+each side, as layout C6, beside release 1.5's layout R20, which is
+unchanged and still rebuilds at its recorded hash. Both start from the one
+synthesized netlist, and `make VARIANT=compact` runs the same scripts with
+the derivative's settings (`flow/compact.mk`). The release commit and its
+release run are given in `runs/release_1_6.rst`, with the plan in short,
+the trials C0 to C5, the comparison of C6 with R20, the ten worst paths,
+the link lengths and what failed or went unchecked.
+
+![Routed layout C6 of the compact derivative](runs/tavira_tr_compact_routed.png)
+
+*Layout C6, drawn by `make VARIANT=compact picture-routed`. Its clock tree
+is in `runs/tavira_tr_compact_clock.png` and its global-route congestion in
+`runs/tavira_tr_compact_congestion.png`.*
+
+| Target | Limit | R20 at 80 MHz (W22) | C6, compact (W23) |
+|---|---|---|---|
+| Die | 5,900,760 um2 / at most 2,100 um a side and 4,410,000 um2 | 3,072.80 x 1,920.32 um | 2,099.90 x 2,099.84 um (4,409,454 um2) |
+| Setup at ss_100C_1v60, 12.5 ns, extracted, 5% derates | 0 ns | +1.848 ns | +1.308 ns |
+| Hold at ff_n40C_1v95, both modes | 0 ns | +0.096 ns | +0.091 ns |
+| Scan shift setup, ss | 0 ns | +7.43 ns | +6.58 ns |
+| Workload power | 82 mW | 78.22 mW | 79.11 mW |
+| Skew of `core_clk` at ss | 0.30 ns | 0.245 ns | 0.286 ns |
+| Port registers from the mean arrival | 500 ps | 127 ps | 151 ps |
+| Clock-pin slew at tt | 150 ps | 108 ps | 108 ps |
+| `core_clk` / `afe_clk` mean arrival, ss | reported (goal 2.8 ns for `core_clk`) | 3.07 / 2.37 ns | 3.33 / 1.32 ns |
+| Input hold needed in the ff view | reported (goal 0.9 ns) | 1.062 ns | 1.100 ns |
+| Static drop, worst rail | 1.5% | 0.68% | 0.40% |
+| RC correlation at 12.5 ns, worst / median | 0.5 / 0.125 ns | judged at 90 MHz | 0.168 / 0.035 ns |
+| DRC, LVS, antennas, router | clean | clean | 0 markers, clean, clean, 0 |
+| Symbol and resample cycles | 2,100 and 4,140 | 2,056 and 4,096 | 2,056 and 4,096 |
+| Utilization, placed cells, wire | reported | 46.40%, 62,124, 2,500,966 um | 61.18%, 55,895, 2,674,607 um |
+
+Run W23, `make VARIANT=compact signoff-steps SIGNOFF_FLAGS=--record` on
+C6, gave **SIGNOFF PASS** for `tavira_tr_compact` (29 passed, 5 with
+nothing to judge) and passed its 12 project steps, and wrote its figures
+into `runs/signoff.csv`. `make VARIANT=compact handoff` gave 0 failed and
+its twenty bad views all failed. The hand-off SDC views of every layout
+now name the reference pins of their port budgets and read into a timer
+without sign-off's SDC helper, and the check no longer needs tkinter.
+
+**Open:** the `core_clk` arrival and the input hold stay over the project's
+goals on both layouts (`signoff/pending`); `model/farrow_design.py --check`
+fails on this machine, whose solver finds an equally good but different
+coefficient table (CI's first step, see the release record); the
+estimator's cell targets, as before.
+
+You rebuild the releases with `git checkout COMMIT` and `make signoff`:
+1.5 is 54967e3 (R20, both grades), 1.4 is 897a323 (R19), 1.3 is 8ccb655
+(R17), 1.2 is 19864b8 (R15), 1.1 is 5c7f763 (R13) and 1.0 is 30bf9e7 (R9).
+From release 1.6 on, `make signoff` builds R20 and C6 and signs both off,
+and `make VARIANT=compact TARGET` runs any flow target on the derivative.
 
 ## Release 1.5
 
@@ -369,7 +427,8 @@ judges every target above. How each tool serves each step is given in
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/flow/` |
 | `make cts`, `make route`, `make final` | clock tree, routing with decap, fill, the final DEF and the GDS |
 | `make eco` | a metal-only ECO of the base layout: the new RTL's synthesis, the plan, the rewiring of spare cells with incremental routing, and the ECO layout's DEF, netlist and GDS in `build/eco/` (not run on R19 or R20, whose RTL is the current one) |
-| `make signoff` | the base layout R20 to GDS at 11.111 ns, the project's own checks and the whole sign-off at both grades, 80 MHz (`signoff-run`) and 90 MHz (`signoff-run-90`), one after the other (`LAYOUT=eco` signs off an ECO layout, with the ECO checks) |
+| `make signoff` | the base layout R20 to GDS at 11.111 ns and the compact derivative C6 at 12.5 ns, then side by side the project's own checks and the whole sign-off of each: R20 at both grades, 80 MHz (`signoff-run`) and 90 MHz (`signoff-run-90`), one after the other, and C6 at 80 MHz (`LAYOUT=eco` signs off an ECO layout, with the ECO checks) |
+| `make VARIANT=compact TARGET` | any flow, check or view target on the compact derivative, into `build/compact/`; `make ci-compact` is its flow through placement with its checks and early sign-off, and `make picture-congestion` draws a layout's global-route congestion |
 | `make base-check`, `make eco-check`, `make eco-check-fault` | the base DEF against its recorded hash; the layers below `mcon` and the components of an ECO layout against the base; the ECO check on copies with a cell moved, a cell swapped and an li1 shape changed |
 | `make spare-table`, `make picture-eco`, `make eco-paths` | the table of spare cells in `runs/`, the close-up picture of the ECO, and the setup and hold of its endpoints |
 | `make clock-trial TRIAL=NAME TRIAL_SETTINGS=...`, `make clock-tree-report`, `make picture-clock` | a tree trial on the placed design in a layout variant of its own, with the tree report after the tree and the global route; the tree report of the final layout; the picture of its tree by level in `runs/` |
@@ -377,7 +436,7 @@ judges every target above. How each tool serves each step is given in
 | `make macro-gate-bench`, `make macro-gate-bench-fault` | the SRAM wrappers' clock gates against a model of the memory on three seeds, and the same bench on bad copies of the wrappers, each of which must fail |
 | `make select-check`, `make select-check-fault` | the twelve cases with a checker that every macro read select comes with an issued tone, and the backpressure case on the RTL of sign-off's mutant 95, which must fail |
 | `make clip-cases`, `make clip-cases-release`, `make cases-bench` | each rate clipped scenario alone through the block testbench, the same on release 1.2's RTL where each must fail, and the twelve cases in the simulator |
-| `make handoff`, `make handoff-fault` | the views for chip integration, with both grades' SDC, and their check; the check on sixteen bad views |
+| `make handoff`, `make handoff-fault` | the views for chip integration, with both grades' SDC (the derivative's with `VARIANT=compact`), and their check; the check on nineteen bad views (twenty for the derivative) |
 | `make rc-fit`, `make rc-correlation`, `make stage-margins`, `make worst-paths` | the RC table's fit, its checks and the worst setup paths on the sign-off extraction |
 | `make timing`, `make picture`, `make picture-routed` | placed timing report, layout pictures |
 | `make estimator-bench`, `make estimator-bench-fault` | the slope estimator beside release 1.1's on random and directed streams, every solve compared (about 25 s), and the same bench on five changed copies, each of which must fail it |
