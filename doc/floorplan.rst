@@ -358,3 +358,45 @@ The resampler's Horner stages and its branch products lead, with the slope
 estimator's accumulation behind them. Tone data from the port reaches the
 ready flop of the tone link through 13 cells, and a register on that input
 would take the path off the list at little cost.
+
+Compact derivative
+------------------
+
+The compact derivative is built by the same scripts with
+``flow/compact.mk`` (``make VARIANT=compact``), and *Tavira-TR
+implementation*, section Compact derivative, gives its plan. Its rows are
+given in ``MACRO_ROWS`` as orientation, edge, x limits, macros and wide
+gap, the form that the base layout's two rows take too, and
+``flow/macros.tcl`` hangs a north-row macro that would reach under the
+keep-out from the keep-out's south edge. ``flow/pins.tcl`` takes the south
+row as the macros on the south channel and the north row as those hung
+from the north channel or the keep-out, so the middle macros take no pins.
+
+``tests/check_floorplan.py --layout compact`` holds the derivative to its
+own plan in place of the base layout's outline and rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compact derivative
+   * - Outline
+     - each die side at most 2,100.0 um
+   * - Utilization after placement
+     - 61% within 1.5 points
+   * - Macros
+     - the eight at their places in ``flow/compact_macros.txt`` (written
+       by ``flow/macro_places.py`` from the floorplan DEF), in R0 or MX, on
+       the site grid, inside the core, and at least 60 um from every macro
+       that they face, from the die edges and from the keep-out
+   * - Pins
+     - the edges of the base layout, every pin at its place in
+       ``flow/compact_pins.txt``
+   * - Keep-out, chains, ``scan_en``
+     - as for the base layout
+
+``tests/test_check_floorplan.py`` shows that the check fails on a die side
+of 2,101 um, a utilization over the band, a macro moved, off the grid,
+flipped, too near an edge, another macro or the keep-out, outside the core,
+renamed or added, a missing macro file, a pin moved by 0.46 um, and on the
+base layout's bad cases.
