@@ -16,9 +16,9 @@ Plan in short
 One flow builds both layouts: ``make VARIANT=compact`` runs the same
 scripts with ``flow/compact.mk``, which sets the outline, the macro rows,
 the pin file, the placement density and the decap band, from the one
-synthesized netlist (sha256 ``1c5e2309...06bc00`` of
-``build/flow/synth/tavira_tr.v``, copied byte for byte into
-``build/compact/synth/``). The south row holds ``u_coef_sram_0``,
+synthesized netlist, ``build/flow/synth/tavira_tr.v``, copied byte for
+byte into ``build/compact/synth/``, of sha256
+``1c5e230986297898f9ba2720ff9556f4b8fbdd9f13b820a850be59340b06bc00``. The south row holds ``u_coef_sram_0``,
 ``u_coef_sram_1`` and ``u_bits_sram_0`` in R0, the north row
 ``u_coef_sram_2``, ``u_coef_sram_3`` and ``u_bits_sram_1`` in MX, the last
 hung from the keep-out's south edge, and the two error-sum macros stand in
