@@ -672,6 +672,20 @@ the keep-out.
      - 0
      - 61.2%
      - ``release_1_6.rst``
+   * - W24
+     - 35f99a8
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.6: R20 and C6 built at their recorded hashes, SIGNOFF PASS
+       with the release bars for ``tavira_tr``, ``tavira_tr_90`` and
+       ``tavira_tr_compact``, 13 and 12 project steps, lock, hand-off views
+       of both layouts
+     - 0 (R20: +1.848 at 12.5 ns, +0.921 at 11.111 ns; C6: +1.308)
+     - 0
+     - +0.096, +0.091
+     - 
+     - 0
+     - 46.4%, 61.2%
+     - ``release_1_6.rst``
    * - CI
      - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f,
        040ac03, aae74da, 897a323, 04e5212, 54967e3, 34ad710, bd058c8,

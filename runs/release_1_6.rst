@@ -124,6 +124,34 @@ derivative's rows of ``runs/signoff.csv``. From its report:
 ``make VARIANT=compact handoff-fault`` failed each of its twenty bad views.
 The RC table was not refitted: it passes on C6 as fitted on R20.
 
+Release run
+~~~~~~~~~~~
+
+Run W24 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+35f99a8, the release commit, with the locked files beside it (without a
+pending list), the machine's home folder and 8 threads. It built both
+layouts from the committed files, one after the other, from the one
+netlist (sha256 as above), and both final DEFs matched their recorded
+hashes (``make base-check`` and ``make VARIANT=compact base-check`` in the
+run). It then ran the two layouts' steps side by side.
+
+.. code-block:: text
+
+   SIGNOFF PASS tavira_tr_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   12 passed, 0 failed
+   SIGNOFF PASS tavira_tr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tavira_tr_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   13 passed, 0 failed
+   Hand-off check: 0 failed        (make handoff, both grades)
+   Hand-off check: 0 failed        (make VARIANT=compact handoff)
+   LOCK PASS
+
+With the release bars, lock and record passed in every configuration.
+Every figure of W24's derivative report equals W23's (89 figures, the
+RTL simulation's run time aside), and R20's 80 MHz figures equal release
+1.5's (setup +1.848 ns, hold +0.096 ns, 78.22 mW). The derivative's DRC
+took 42 min and R20's 62 min each, side by side. R20's 90 MHz figures equal release 1.5's as well (setup +0.921 ns, 79.36 mW). The whole run took 2 h 10 min, and the hand-off views of both layouts, built afterwards in the same clone, gave 0 failed. ``signoff lock`` passed there too.
+
 C6 against R20
 --------------
 
