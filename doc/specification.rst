@@ -362,6 +362,18 @@ These constraints leave two degrees of freedom for six taps and four for
 eight. For four taps they leave none, and the four-tap table is the cubic
 Lagrange interpolator.
 
+At six and eight taps the optimum is not one table. The worst error lies
+at mu = 1/2, where the odd branches don't count, so the first- and
+third-order branches can move along a segment without raising it. A second
+linear program, held to the first one's worst error, takes the end of that
+segment where the outer tap's first-order coefficient is smallest. The
+program runs over the table's entries, with the constraints as equality
+rows, and the values are rounded to six decimals of an LSB before the
+rounding search below, so that an exact integer such as the four-tap
+table's -576 doesn't fall to the next one by a last-bit error. Without
+these two steps the solver's choice and the rounding changed between
+hosts.
+
 The band ends at 0.3 fs (tone 1,229 of 2,048). A band to 3/8 fs
 (``BAND_EDGE = 0.375`` in the generator) gives -83, -59, -36, -20 and
 -19 dB at the frequencies of the table below. That is 7 dB better at

@@ -33,6 +33,9 @@ REPRODUCED_DEGREE = 3      # polynomial inputs of this degree and below are exac
 BAND_POINTS = 120
 DELAY_POINTS = 33
 ANGLES = 8                 # |e| <= s by its projections on these directions
+OPTIMUM_TOLERANCE = 1e-9   # the second program keeps the worst error within this of the optimum
+ROUNDING_DECIMALS = 6      # scaled values are rounded to this many decimals before the
+                           # floor, so that an exact integer computed as n - 1e-13 floors to n
 
 # earlier design, kept for comparison
 RELEASED_BETA = 5.0
@@ -99,42 +102,61 @@ def equality_constraints(taps):
 
 
 def real_table(taps):
-    """Minimax coefficients before rounding, indexed [order][tap]."""
+    """Minimax coefficients before rounding, indexed [order][tap].
+
+    The linear program runs over the table's entries themselves, with the
+    symmetry and exactness as equality rows of small integers, so that its
+    input doesn't hang on a numerical basis of their null space (the
+    singular value decomposition gives a different one on different hosts).
+
+    The minimax optimum is not a single table at six and eight taps: the
+    worst error lies at mu = 1/2, where the odd orders don't count, so the
+    first- and third-order branches can move along a segment without
+    raising it. A second program takes the end of that segment with the
+    smallest first-order coefficient of the outer tap, whose rounding is
+    the table that the package holds; the first program alone left the
+    choice to the solver, and it chose differently on different hosts."""
     if taps not in SUPPORTED_TAPS:
         raise ValueError(f"taps must be one of {SUPPORTED_TAPS}, not {taps}")
     matrix, values = equality_constraints(taps)
-    particular = np.linalg.lstsq(matrix, values, rcond=None)[0]
-    if not np.allclose(matrix @ particular, values, atol=1e-9):
-        raise AssertionError(f"T={taps}: the constraints can't all hold")
-    _, singular, right = np.linalg.svd(matrix)
-    rank = int(np.sum(singular > 1e-9))
-    null = right[rank:].T
-    if null.shape[1] == 0:
-        return particular.reshape(ORDERS, taps)
+    count = ORDERS * taps
 
     points = [response_row(taps, f, mu)
               for f in np.linspace(0.0, BAND_EDGE, BAND_POINTS)
               for mu in np.linspace(0.0, 1.0, DELAY_POINTS)]
     rows = np.array([row for row, _ in points])
     wanted = np.array([value for _, value in points])
-    free = rows @ null
-    offset = rows @ particular - wanted
 
-    # minimize s subject to Re(e^{ja} (offset + free z)) <= s for every a
+    # minimize s subject to Re(e^{ja} (rows x - wanted)) <= s for every a
     blocks = []
     bounds = []
     for angle in np.arange(ANGLES) * 2.0 * np.pi / ANGLES:
         turn = np.exp(1j * angle)
-        blocks.append(np.hstack([(turn * free).real, -np.ones((len(rows), 1))]))
-        bounds.append(-(turn * offset).real)
-    count = null.shape[1]
+        blocks.append(np.hstack([(turn * rows).real, -np.ones((len(rows), 1))]))
+        bounds.append((turn * wanted).real)
+    upper = np.vstack(blocks)
+    upper_bounds = np.concatenate(bounds)
+    equal = np.hstack([matrix, np.zeros((len(matrix), 1))])
+
+    def solve(cost, error_bound):
+        result = linprog(cost, A_ub=upper, b_ub=upper_bounds, A_eq=equal, b_eq=values,
+                         bounds=[(None, None)] * count + [(0.0, error_bound)], method="highs")
+        if result.status != 0:
+            raise AssertionError(f"T={taps}: the linear program failed: {result.message}")
+        return result.x
+
     cost = np.zeros(count + 1)
     cost[-1] = 1.0
-    result = linprog(cost, A_ub=np.vstack(blocks), b_ub=np.concatenate(bounds),
-                     bounds=[(None, None)] * count + [(0.0, None)], method="highs")
-    if result.status != 0:
-        raise AssertionError(f"T={taps}: the linear program failed: {result.message}")
-    return (particular + null @ result.x[:count]).reshape(ORDERS, taps)
+    optimum = solve(cost, None)
+    if not np.allclose(matrix @ optimum[:count], values, atol=1e-9):
+        raise AssertionError(f"T={taps}: the constraints can't all hold")
+    worst = optimum[-1]
+
+    # the end of the optimal segment: smallest first-order outer coefficient
+    cost = np.zeros(count + 1)
+    cost[1 * taps + 0] = 1.0
+    chosen = solve(cost, worst * (1.0 + OPTIMUM_TOLERANCE))
+    return chosen[:count].reshape(ORDERS, taps)
 
 
 def full_from_half(half):
@@ -159,7 +181,7 @@ def round_table(real, fraction_bits=FRACTION_BITS):
     unity = 1 << fraction_bits
     at_zero = np.array([unity if tap == half - 1 else 0 for tap in range(half)])
     scaled = real[:, :half] * unity
-    floors = np.floor(scaled[:2])
+    floors = np.floor(np.round(scaled[:2], ROUNDING_DECIMALS))
     grid = np.linspace(1.0 / 128, BAND_EDGE, 24)
     reference = np.array([sine_error(real, f, fraction_bits=0) for f in grid])
     best = None
