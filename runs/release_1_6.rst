@@ -382,13 +382,19 @@ What failed or went unchecked
   the project's 2.8 ns target than R20's 3.06 ns, and an input needs up to
   1.100 ns of hold in the ff view against the target of 0.9 ns (R20:
   1.062 ns). Both stand in ``signoff/pending`` with R20's rows.
-* ``model/farrow_design.py --check`` fails on this machine: its linear
-  program finds another table of equal worst error (within 0.1 dB at every
-  frequency of the specification's table, T = 4 aside at fs/32) for every
-  tap count, so the committed ``rtl/farrow_coeffs_pkg.sv`` is no longer what
-  the generator writes here. Nine pairs of NumPy and SciPy versions, from
-  1.24/1.9 to 2.4/1.17, gave the same difference. The RTL is unchanged, and
-  CI's first step fails on it.
+* At 35f99a8, ``model/farrow_design.py --check`` failed on this machine,
+  and with it CI's first step: its linear program returned another end of
+  a segment of equally good tables (within 0.1 dB at every frequency of
+  the specification's table, T = 4 aside at fs/32) at six and eight taps,
+  and the four-tap table's -576, computed a last bit low, floored to -577.
+  Nine pairs of NumPy and SciPy versions, from 1.24/1.9 to 2.4/1.17, gave
+  the same difference. Commit 7a4a4b2 mended the generator (*Tavira-TR
+  specification*, section Coefficients): the program runs over the table's
+  entries, a second program takes the segment's end with the smallest outer
+  first-order coefficient, and values are rounded to six decimals of an LSB
+  before the floor. It writes the committed package byte for byte on this
+  machine, and its error table and width study are unchanged. The RTL is
+  unchanged.
 * The pin stretches of the west and east edges face the middle macros, so
   the AFE pins stand beside ``u_err_sram_0``'s channel (design review row
   E5). Their link is the shortest of all.

@@ -65,10 +65,11 @@ now name the reference pins of their port budgets and read into a timer
 without sign-off's SDC helper, and the check no longer needs tkinter.
 
 **Open:** the `core_clk` arrival and the input hold stay over the project's
-goals on both layouts (`signoff/pending`); `model/farrow_design.py --check`
-fails on this machine, whose solver finds an equally good but different
-coefficient table (CI's first step, see the release record); the
-estimator's cell targets, as before.
+goals on both layouts (`signoff/pending`); the estimator's cell targets, as
+before. The coefficient generator's check, which failed on this machine at
+35f99a8 (the solver chose another of several equally good tables), passes
+from 7a4a4b2 on with the package unchanged (see the release record), and CI
+on 7a4a4b2 passed 17 of 17 steps in 13 min 34 s.
 
 You rebuild the releases with `git checkout COMMIT` and `make signoff`:
 1.5 is 54967e3 (R20, both grades), 1.4 is 897a323 (R19), 1.3 is 8ccb655
