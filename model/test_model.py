@@ -210,6 +210,20 @@ def test_six_tap_check_fails_on_the_released_table():
         check_six_tap_table(farrow_design.released_table(6), farrow_design.RELEASED_FRACTION_BITS)
 
 
+@pytest.mark.parametrize("error", [-1e-13, 1e-13])
+def test_rounding_ignores_a_last_bit_error(error):
+    # The four-tap table's scaled entries -64, 576 and -576 are exact
+    # integers; computed a last bit below or above, they must give the same
+    # rounded table, the package's.
+    unity = 1 << farrow_design.FRACTION_BITS
+    real = farrow_design.real_table(4)
+    scaled = real * unity
+    integer = np.abs(scaled - np.round(scaled)) < 1e-6
+    assert integer.sum() >= 8
+    off = np.where(integer, np.round(scaled) + error * np.abs(np.round(scaled)), scaled) / unity
+    assert farrow_design.round_table(off) == farrow_design.coefficients(4)
+
+
 # tone path
 
 def test_tone_equalization_by_hand():
