@@ -675,10 +675,22 @@ the keep-out.
    * - W24
      - 35f99a8
      - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
-       release 1.6: R20 and C6 built at their recorded hashes, SIGNOFF PASS
+       35f99a8: R20 and C6 built at their recorded hashes, SIGNOFF PASS
        with the release bars for ``tavira_tr``, ``tavira_tr_90`` and
        ``tavira_tr_compact``, 13 and 12 project steps, lock, hand-off views
        of both layouts
+     - 0 (R20: +1.848 at 12.5 ns, +0.921 at 11.111 ns; C6: +1.308)
+     - 0
+     - +0.096, +0.091
+     - 
+     - 0
+     - 46.4%, 61.2%
+     - ``release_1_6.rst``
+   * - W25
+     - 4b6c078
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.6 with the mended coefficient generator: as W24, every
+       figure equal to W24's, run times aside (2 h 0 min)
      - 0 (R20: +1.848 at 12.5 ns, +0.921 at 11.111 ns; C6: +1.308)
      - 0
      - +0.096, +0.091

@@ -128,7 +128,7 @@ Release run
 ~~~~~~~~~~~
 
 Run W24 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
-35f99a8, the release commit, with the locked files beside it (without a
+35f99a8, first named as the release commit, with the locked files beside it (without a
 pending list), the machine's home folder and 8 threads. It built both
 layouts from the committed files, one after the other, from the one
 netlist (sha256 as above), and both final DEFs matched their recorded
@@ -151,6 +151,28 @@ Every figure of W24's derivative report equals W23's (89 figures, the
 RTL simulation's run time aside), and R20's 80 MHz figures equal release
 1.5's (setup +1.848 ns, hold +0.096 ns, 78.22 mW). The derivative's DRC
 took 42 min and R20's 62 min each, side by side. R20's 90 MHz figures equal release 1.5's as well (setup +0.921 ns, 79.36 mW). The whole run took 2 h 10 min, and the hand-off views of both layouts, built afterwards in the same clone, gave 0 failed. ``signoff lock`` passed there too.
+
+Run W25 repeated the release run in a clean clone of 4b6c078, which
+carries the mended coefficient generator of 7a4a4b2 (see below; the
+package it writes is unchanged), so that CI passes on the release commit
+on this machine. Both DEFs
+matched their recorded hashes again, and the results were W24's:
+
+.. code-block:: text
+
+   SIGNOFF PASS tavira_tr_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   12 passed, 0 failed
+   SIGNOFF PASS tavira_tr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tavira_tr_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   13 passed, 0 failed
+   Hand-off check: 0 failed        (make handoff, both grades)
+   Hand-off check: 0 failed        (make VARIANT=compact handoff)
+   LOCK PASS
+
+Each of the three reports holds 216 numbers; against W24's they differ
+only in the run times of the steps and of the RTL simulation. The sign-off
+took 2 h 0 min, and 2 h 4 min with the hand-off views. Release 1.6 is
+commit 4b6c078.
 
 C6 against R20
 --------------
