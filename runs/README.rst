@@ -701,7 +701,7 @@ the keep-out.
    * - CI
      - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f,
        040ac03, aae74da, 897a323, 04e5212, 54967e3, 34ad710, bd058c8,
-       bb5b714, 7a4a4b2
+       bb5b714, 7a4a4b2, 804fa73
      - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
        8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
        10 passed; 10 passed; 12 passed; 12 passed; 12 passed; 15 passed and
@@ -710,7 +710,7 @@ the keep-out.
        16 passed and 1 failed of 17 on bd058c8 and bb5b714 (15 min 23 s
        and 15 min 6 s), where the coefficient generator's check fails on
        this machine (``release_1_6.rst``); 17 passed (13 min 34 s) once the
-       generator was mended
+       generator was mended; 17 passed (15 min 43 s)
      - 
      - 
      - 

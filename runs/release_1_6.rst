@@ -154,8 +154,8 @@ took 42 min and R20's 62 min each, side by side. R20's 90 MHz figures equal rele
 
 Run W25 repeated the release run in a clean clone of 4b6c078, which
 carries the mended coefficient generator of 7a4a4b2 (see below; the
-package it writes is unchanged), so that CI passes on the release commit
-on this machine. Both DEFs
+package it writes is unchanged). CI passed 17 of 17 steps on 7a4a4b2
+and on 804fa73, which differ from it in documents and a model test only. Both DEFs
 matched their recorded hashes again, and the results were W24's:
 
 .. code-block:: text

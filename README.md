@@ -60,7 +60,7 @@ Run W23, `make VARIANT=compact signoff-steps SIGNOFF_FLAGS=--record` on
 C6, gave **SIGNOFF PASS** for `tavira_tr_compact` (29 passed, 5 with
 nothing to judge) and passed its 12 project steps, and wrote its figures
 into `runs/signoff.csv`. `make VARIANT=compact handoff` gave 0 failed and
-its twenty bad views all failed. Run W24, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of 35f99a8 with the locked files beside it, built R20 and C6 at their recorded hashes and gave **SIGNOFF PASS** with the release bars for `tavira_tr`, `tavira_tr_90` and `tavira_tr_compact` (30 passed and 4 with nothing to judge, each), with 13 of 13 and 12 of 12 project steps, in 2 h 10 min; `signoff lock` and both layouts' hand-off checks passed in the same clone. Run W25 repeated it in a clean clone of 4b6c078, which carries the mended coefficient generator, with the same results and figures, and release 1.6 is that commit; CI passes on it, where it failed at 35f99a8 on the generator's check. The hand-off SDC views of every layout
+its twenty bad views all failed. Run W24, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of 35f99a8 with the locked files beside it, built R20 and C6 at their recorded hashes and gave **SIGNOFF PASS** with the release bars for `tavira_tr`, `tavira_tr_90` and `tavira_tr_compact` (30 passed and 4 with nothing to judge, each), with 13 of 13 and 12 of 12 project steps, in 2 h 10 min; `signoff lock` and both layouts' hand-off checks passed in the same clone. Run W25 repeated it in a clean clone of 4b6c078, which carries the mended coefficient generator, with the same results and figures, and release 1.6 is that commit. CI, which failed at 35f99a8 on the generator's check, passed 17 of 17 steps on 7a4a4b2 and on 804fa73, the commits before and after it. The hand-off SDC views of every layout
 now name the reference pins of their port budgets and read into a timer
 without sign-off's SDC helper, and the check no longer needs tkinter.
 
