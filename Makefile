@@ -41,7 +41,7 @@ RESULTS = $(BUILD_FLOW)/results/sky130hd/$(DESIGN)/$(VARIANT)
 LOGS = $(BUILD_FLOW)/logs/sky130hd/$(DESIGN)/$(VARIANT)
 REPORTS = $(BUILD_FLOW)/reports/sky130hd/$(DESIGN)/$(VARIANT)
 
-.PHONY: all help synth compact-macros compact-pins signoff-steps signoff-inputs ci-compact picture-congestion signoff-run-90 grt-tree-report clock-trial clock-tree-report eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
+.PHONY: all help synth hold-repair-check compact-macros compact-pins signoff-steps signoff-inputs ci-compact picture-congestion signoff-run-90 grt-tree-report clock-trial clock-tree-report eco-synth eco picture-eco base-hash base-check outline outline-sized floorplan floorplan-final place cts grt route final signoff signoff-capture signoff-run capture-fault picture-routed timing ci ci-model ci-signoff ci-flow ci-equivalence ci-early picture clean-flow FORCE
 all: place
 
 help:
@@ -60,6 +60,7 @@ help:
 	@echo "make picture-eco      close-up picture of the ECO's cells and nets under runs/"
 	@echo "make eco-paths        setup and hold of the ECO's endpoints on the sign-off extraction"
 	@echo "make floorplan-final  the floorplan check on the final DEF too, keep-out obstructions included"
+	@echo "make hold-repair-check  every hold repair ran with the hold-fix list free and every setup repair with its delay cells barred, with six bad logs"
 	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks, the proofs of the surviving mutants, the rate clipped scenarios, the ECO check's bad layouts, the SRAM wrappers' gate bench and the macro select check with their bad copies, as CI runs them"
 	@echo "make timing           placed setup timing with the worst paths"
 	@echo "make picture          layout picture of the placed design under runs/"
@@ -241,8 +242,9 @@ SLOW_CAPTURE_LIBS = $(SLOW_CELL_LIB) $(SRAM_LIBS)
 FAST_CAPTURE_LIBS = $(FAST_CELL_LIB) $(SRAM_LIBS)
 
 $(STAMPS)/4_1_cts.sha: $(STAMPS)/3_5_place_dp.sha $(SDC) flow/route.mk flow/padding.tcl flow/cts.tcl flow/clock_gates.tcl \
-	flow/clock_macros.tcl flow/clock_root.tcl flow/clock_flatten.tcl flow/clock_trim.tcl flow/scan_enable_repair.tcl flow/post_cts.tcl
-$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_1_cts.sha flow/global_route.tcl flow/post_global_route.tcl
+	flow/clock_macros.tcl flow/clock_root.tcl flow/clock_flatten.tcl flow/clock_trim.tcl flow/scan_enable_repair.tcl flow/post_cts.tcl \
+	flow/hold_repair.tcl
+$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_1_cts.sha flow/global_route.tcl flow/post_global_route.tcl flow/hold_repair.tcl
 $(STAMPS)/5_2_route.sha: $(STAMPS)/5_1_grt.sha flow/decap.tcl
 $(STAMPS)/5_3_fillcell.sha: $(STAMPS)/5_2_route.sha
 $(STAMPS)/6_report.sha: $(STAMPS)/5_3_fillcell.sha
@@ -444,7 +446,7 @@ $(PLACED_TIMING): $(RESULTS)/3_5_place_dp.odb flow/timing.tcl $(RC_FILE)
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks
 # and the whole sign-off command, each reported
 # The ECO's own checks join them when an ECO layout is judged.
-SIGNOFF_STEPS = signoff-capture capture-fault floorplan-final scan-shift xcheck scan-shift-final xcheck-final \
+SIGNOFF_STEPS = signoff-capture capture-fault floorplan-final hold-repair-check scan-shift xcheck scan-shift-final xcheck-final \
 	base-check $(if $(filter eco,$(LAYOUT)),eco-check eco-check-fault) signoff-run $(if $(filter base,$(VARIANT)),signoff-run-90) \
 	rc-correlation stage-margins timing-check-faults
 signoff-steps:
@@ -535,6 +537,13 @@ floorplan-final: $(PLACED_DEF) $(FLOORPLAN_DEF) $(FINAL_DEF)
 	python3 tests/check_floorplan.py --placed $(PLACED_DEF) --final $(FINAL_DEF) $(CHECK_INPUTS)
 	python3 tests/test_check_floorplan.py --placed $(PLACED_DEF) --final $(FINAL_DEF) $(CHECK_INPUTS) \
 	  --work $(LAYOUT_HOME)/check_cases_final
+
+# Every hold repair of the layout ran with the hold-fix list free and every
+# setup repair with its delay cells barred, and the check fails on bad logs
+HOLD_REPAIR_LOGS = --log cts=$(LOGS)/4_1_cts.log --log grt=$(LOGS)/5_1_grt.log
+hold-repair-check: $(RESULTS)/5_1_grt.odb platform/platform.mk tests/check_hold_repair.py tests/test_check_hold_repair.py
+	python3 tests/test_check_hold_repair.py --platform platform/platform.mk $(HOLD_REPAIR_LOGS) \
+	  --work $(LAYOUT_HOME)/hold_repair_cases
 
 ci-equivalence: $(PLACED_NETLIST) $(SYNTH_DIR)/$(DESIGN).v
 	$(RUN_EQUIVALENCE)

@@ -22,8 +22,9 @@ estimate_parasitics -placement
 set scan_enable_estimate -placement
 source $::env(FLOW_DIR)/scan_enable_repair.tcl
 
-# setup and hold at both corners
-repair_timing_helper
+# setup and hold at both corners, hold with the hold-fix list
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,19 @@
-# Antennas and timing after global route
+# Repair and antennas after global route
+
+# repair slew and load on the global routes
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# setup and hold on the global routes, hold with the hold-fix list
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_setup_and_hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 # buffer the scan enable's tree on the global routes
 global_route -start_incremental

@@ -50,7 +50,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Global route on met1 to met4, antennas repaired in the hook with a margin
+# Global route on met1 to met4, with repair and antennas in the hook. The
+# stock step's repair is skipped because it runs hold repair with the whole
+# don't-use list barred, the hold-fix list's delay cells too.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
