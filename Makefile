@@ -243,8 +243,8 @@ FAST_CAPTURE_LIBS = $(FAST_CELL_LIB) $(SRAM_LIBS)
 
 $(STAMPS)/4_1_cts.sha: $(STAMPS)/3_5_place_dp.sha $(SDC) flow/route.mk flow/padding.tcl flow/cts.tcl flow/clock_gates.tcl \
 	flow/clock_macros.tcl flow/clock_root.tcl flow/clock_flatten.tcl flow/clock_trim.tcl flow/scan_enable_repair.tcl flow/post_cts.tcl \
-	flow/hold_repair.tcl
-$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_1_cts.sha flow/global_route.tcl flow/post_global_route.tcl flow/hold_repair.tcl
+	platform/hold_repair.tcl
+$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_1_cts.sha flow/global_route.tcl flow/post_global_route.tcl platform/hold_repair.tcl
 $(STAMPS)/5_2_route.sha: $(STAMPS)/5_1_grt.sha flow/decap.tcl
 $(STAMPS)/5_3_fillcell.sha: $(STAMPS)/5_2_route.sha
 $(STAMPS)/6_report.sha: $(STAMPS)/5_3_fillcell.sha

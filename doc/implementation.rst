@@ -1321,9 +1321,14 @@ The stock repair after the tree is off. ``flow/post_cts.tcl`` first hangs
 the read clocks, then reads the functional constraints again with
 ``::clock_tree_built`` set, so that every port budget counts from the
 registers' mean clock arrival of the built tree. It then repairs setup and
-hold at both corners at once: ``ss_100C_1v60`` with the maximum RC of the
-platform's table and ``ff_n40C_1v95`` with the minimum. Repair keeps 0.1 ns
-of setup and of hold slack in hand, and a fifth of each slew and load limit.
+hold at both corners: ``ss_100C_1v60`` with the maximum RC of the
+platform's table and ``ff_n40C_1v95`` with the minimum. Setup is repaired
+first, with every cell of the don't-use list barred. The platform's
+``hold_repair.tcl`` then frees the two delay cells of the hold-fix list,
+``clkdlybuf4s50_1`` and ``dlygate4sd3_1``, repairs hold with them and
+``buf_1``, and bars them again (*Tavira-TR platform set-up*, section Hold
+cells). Repair keeps 0.6 ns of setup and 0.1 ns of hold slack in hand, and
+a fifth of each slew and load limit.
 
 The constraints hold ``scan_en`` and ``scan_mode`` by case analysis in
 every mode. Repair then takes their nets as constant, without slew or wire
@@ -1350,8 +1355,11 @@ carries the supply alone. ``flow/global_route.tcl`` keeps back 40% of met1,
 at global routing and not at the floorplan, because the placer reads them
 too.
 
-After the global route, ``flow/post_global_route.tcl`` buffers the
-``scan_en`` tree again and repairs antennas with a 30% margin below the
+After the global route, ``flow/post_global_route.tcl`` repairs slew and
+load, then setup and hold as after the tree, with the hold-fix list freed
+for the hold repair alone. The stock step's own repair is skipped, because
+it repairs hold with the whole don't-use list barred. The hook then buffers
+the ``scan_en`` tree again and repairs antennas with a 30% margin below the
 rule. The SRAM LEFs of the kit carry no antenna gate area, so the layout
 reads run-time copies in ``build/platform/`` with 0.06 um2 on every input
 pin, and nets into the macros are judged too. Detailed routing then cures

@@ -47,6 +47,11 @@ what you must fit again for your own layout, and what you may keep.
    * - ``net_lengths.tcl``
      - the probes of the global-route estimate for the fit
      -
+   * - ``hold_repair.tcl``
+     - setup repair with the don't-use list, then hold repair with the
+       hold-fix list freed
+     - ``repair_setup_and_hold`` in the hooks after the clock tree and the
+       global route
 
 The lists give the cell name first on each line, so a script can take the
 first word and drop comments.
@@ -67,7 +72,14 @@ together wherever you put them. Every other setting is written into the
 file itself. The flow's platform adds its own don't-use cells to
 ``DONT_USE_CELLS``, and the list already holds them.
 
-``make handoff`` copies all ten files to ``build/handoff/views/platform/``,
+The stock steps after the clock tree and the global route repair hold with
+the whole don't-use list barred, so the hold-fix list takes effect only
+through ``hold_repair.tcl``. Set ``SKIP_CTS_REPAIR_TIMING`` and
+``SKIP_INCREMENTAL_REPAIR`` to 1, and call ``repair_setup_and_hold`` from
+that file in your hooks after the tree and after the global route, as
+``flow/post_cts.tcl`` and ``flow/post_global_route.tcl`` do here.
+
+``make handoff`` copies all eleven files to ``build/handoff/views/platform/``,
 and that copy is the one handed to the next block. Put it in your
 repository as ``platform/`` and include its ``platform.mk`` in the same way.
 Where your block has the sky130 SRAM macros too, also write their run-time
@@ -411,7 +423,10 @@ The other delay cells give 0.007 to 0.018 ns/um2, less than ``buf_1``, and
 2.4 to 2.8 times its hold delay at the slow corner, so the repair should
 put it only where setup has that much to spare. The two delay cells stay
 on the don't-use list, and the flow frees them with ``unset_dont_use`` for
-the hold repair alone.
+the hold repair alone, after the clock tree and on the global routes, and
+then bars them again. ``make hold-repair-check`` reads the logs of both
+steps and fails if a hold repair ran with a cell of the list barred, or a
+setup repair with a delay cell free.
 
 Taps, fill and decap
 ~~~~~~~~~~~~~~~~~~~~

@@ -23,7 +23,7 @@ set scan_enable_estimate -placement
 source $::env(FLOW_DIR)/scan_enable_repair.tcl
 
 # setup and hold at both corners, hold with the hold-fix list
-source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(PROJECT_ROOT)/platform/hold_repair.tcl
 repair_setup_and_hold
 detailed_placement
 check_placement -verbose

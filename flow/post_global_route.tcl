@@ -9,7 +9,7 @@ global_route -end_incremental
 
 # setup and hold on the global routes, hold with the hold-fix list
 estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(PROJECT_ROOT)/platform/hold_repair.tcl
 repair_setup_and_hold
 global_route -start_incremental
 detailed_placement

@@ -21,7 +21,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent / "scan_shift"))
 import scan_shift  # noqa: E402
 
 PLATFORM_FILES = ["dont_use.txt", "cts_cells.txt", "hold_cells.txt", "tap_fill_decap.txt", "rc_table.tcl",
-                  "rc_fit.json", "margins.tcl", "platform.mk", "make_platform.py", "net_lengths.tcl"]
+                  "rc_fit.json", "margins.tcl", "platform.mk", "make_platform.py", "net_lengths.tcl",
+                  "hold_repair.tcl"]
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 METAL_NUMBERS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 OUTPUT_LOAD_PF = 0.020
