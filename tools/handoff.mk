@@ -45,7 +45,7 @@ HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/spef/$(DESIG
 HANDOFF_SDC = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/sdc/$(grade)/$(mode).sdc))
 HANDOFF_MODELS = $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/models/$(grade)/$(DESIGN)_$(corner).lib))
 HANDOFF_PLATFORM_FILES = dont_use.txt cts_cells.txt hold_cells.txt tap_fill_decap.txt rc_table.tcl rc_fit.json \
-	margins.tcl platform.mk make_platform.py net_lengths.tcl
+	margins.tcl platform.mk make_platform.py net_lengths.tcl hold_repair.tcl
 HANDOFF_PLATFORM = $(foreach file,$(HANDOFF_PLATFORM_FILES),$(HANDOFF_VIEWS)/platform/$(file))
 HANDOFF_CHAINS = $(HANDOFF_VIEWS)/scan/$(DESIGN)_chains.txt
 HANDOFF_ALL = $(HANDOFF_VIEWS)/gds/$(DESIGN).gds $(HANDOFF_VIEWS)/lef/$(DESIGN).lef \
