@@ -268,11 +268,12 @@ budget, and the block meets the rest of the period. Every input is driven by
 
 ``func`` holds ``scan_en`` and ``scan_mode`` low, and ``shift`` holds both
 high with both clocks at 20 MHz. The Liberty views are written in ``func``.
-Minimum delays are 0 ns. Each port budget counts from a reference pin of
-its clock, a register clock pin whose arrival lies within a few
-picoseconds of the clock's mean arrival at every corner, and the SDC views
-name these pins, so that they read into any timer without the sign-off
-command's SDC helper.
+Minimum delays are 0 ns. ``afe_ready`` also falls at any time on a core
+reset, outside its budget (section Resets). Each port budget counts from a
+reference pin of its clock, a register clock pin whose arrival lies within
+a few picoseconds of the clock's mean arrival at every corner, and the SDC
+views name these pins, so that they read into any timer without the
+sign-off command's SDC helper.
 
 .. list-table:: Reference pins of the port budgets
    :header-rows: 1
@@ -516,7 +517,13 @@ port accepts a transfer while the logic behind it is in reset.
        the SRAM tables. The AFE side's lost-sample counter keeps counting.
      - ``fft_tone_ready``, ``fft_smp_valid`` and ``dm_valid`` low through
        the reset and the sweep, and ``afe_ready`` low until the handshake
-       completes
+       completes, at most 5 ``afe_clk`` edges after ``core_rst_n`` is
+       released, during the sweep
+
+``afe_ready`` is cleared asynchronously when ``core_rst_n`` is asserted, at
+any time relative to ``afe_clk``, so it can fall inside the setup window of
+the AFE's flops that sample it. A sample offered at that edge is discarded,
+and it may or may not be counted as lost.
 
 Spare cells
 -----------

@@ -207,7 +207,12 @@ Resets
      - write pointer cleared, lost counter kept
      - everything cleared, then the 1,024-cycle sweep
      - ``fft_tone_ready``, ``fft_smp_valid``, ``dm_valid`` low through reset
-       and sweep, ``afe_ready`` low until the handshake completes
+       and sweep, ``afe_ready`` low until the handshake completes, at most 5
+       ``afe_clk`` edges after ``core_rst_n`` is released, during the sweep
+
+``afe_ready`` is cleared asynchronously when ``core_rst_n`` is asserted, at
+any time relative to ``afe_clk``. A sample offered at that edge is
+discarded, and it may or may not be counted as lost.
 
 Reset values of the registers below apply after ``core_rst_n``.
 
@@ -330,12 +335,14 @@ kind.
 
 The symbol count in the header counts from 0 after the core reset and is
 the count before this solve. "Correction applied" is ``valid and enable``.
-The lost count is the AFE side's counter as last synchronized. "Rate
-clipped" is 1 when this solve applied a correction and the integrator's sum
-lay outside the 24-bit range of f. Its exact rule, the cycle at which it is
-taken and its reset are given in the specification (*Tavira-TR
-specification*, section Loop filter, Rate clipped). Bits 27:9 of word 3 are
-zero.
+The lost count is the AFE side's counter as last synchronized. The core
+takes the count only while the reset handshake is complete, so a packet
+sent during an AFE reset's handshake carries the count from before that
+reset. "Rate clipped" is 1 when this solve applied a correction and the
+integrator's sum lay outside the 24-bit range of f. Its exact rule, the
+cycle at which it is taken and its reset are given in the specification
+(*Tavira-TR specification*, section Loop filter, Rate clipped). Bits that
+the table doesn't list are zero.
 
 Ordering and contention
 -----------------------
@@ -398,8 +405,13 @@ seen high after edge n is in cycle n. With no back-pressure and no hazard,
 an equalized tone is offered (``dm_valid`` high) in cycle 9 at the latest.
 After a symbol's last tone is accepted, ``fft_tone_ready`` is low until the
 NCO's new delay and the new rotation are in effect, and high again in cycle
-36 at the latest. A symbol of 2,048 tones offered back to back
-with the demapper always ready takes at most 2,100 cycles from the first
-acceptance to the last tone's departure. With the FIFO never empty, the FFT
-always ready and the loop at rest (f = 0, no jump), 4,096 samples leave in
-at most 4,140 cycles.
+36 at the latest. Without contention the NCO takes the correction at the
+edge 30 cycles after the last tone's acceptance, 5 cycles before
+``fft_tone_ready`` rises, and an output is offered on ``fft_smp_data`` in
+cycle 9 counted from the edge of its NCO step when no earlier output waits.
+A symbol of 2,048 tones offered back to back with the demapper always ready
+takes at most 2,100 cycles from the first acceptance to the last tone's
+departure. With the FIFO never empty, the FFT always ready and the loop at
+rest (f = 0, no jump), 4,096 samples leave in at most 4,140 cycles,
+measured in simulation with ``afe_clk`` faster than ``core_clk``, so that
+the FIFO never empties.

@@ -214,15 +214,17 @@ discarded, and samples that the resampler had taken but not yet used are
 discarded too, because its delay line is emptied. The resampler sends no
 further sample until ``FARROW_TAPS`` samples accepted after the reset have
 filled its delay line, so the FFT sample stream has a gap and no sample
-mixes data from before and after the reset. The NCO keeps its phase, rate
-and jump register. Tone processing goes on undisturbed. ``afe_ready`` is
-low from the reset until both sides have emptied the FIFO and the handshake
-has completed. It rises at most 3 ``afe_clk`` edges after the AFE reset
-synchronizer releases (5 after the port), and ``rd_flush`` falls at most 3
-core cycles after that. For up to 3 core cycles after the AFE reset is
-asserted the read side may still take words already in the FIFO. They are
-samples from before the reset, and the flush discards them from the delay
-line.
+mixes data from before and after the reset. Samples that the resampler made
+before the flush still leave in order, at most 11 of them after the flush
+and at most 13 after the assertion of the reset. The NCO keeps its phase,
+rate and jump register. Tone processing goes on undisturbed. ``afe_ready``
+is low from the reset until both sides have emptied the FIFO and the
+handshake has completed. It rises at most 3 ``afe_clk`` edges after the AFE
+reset synchronizer releases (5 after the port), and ``rd_flush`` falls at
+most 3 core cycles after that. For up to 3 core cycles after the AFE reset
+is asserted the read side may still take words already in the FIFO, and the
+resampler may still make samples from them. They are samples from before
+the reset, and the flush discards what is left of them in the delay line.
 
 A ``core_rst_n`` pulse alone resets the core side. Tones and samples in
 flight, the output FIFO and all registers of the core are cleared, and the
@@ -251,12 +253,13 @@ Input FIFO
 
 ``afe_fifo`` holds 16 words of 14 bits. A sample is written when
 ``afe_valid`` and ``afe_ready`` are both high at a rising edge of
-``afe_clk``. ``afe_ready`` is registered. It is high when the write side may
-accept, as above, and the FIFO will have a free word after this cycle's
-write, counting the read pointer as last synchronized. A sample offered
-while ``afe_ready`` is low is lost and counted by an 8-bit Gray counter on
-the AFE side, which the core reads through a synchronizer and reports in
-every symbol status packet. The counter wraps, and ``afe_rst_n`` clears it.
+``afe_clk``. ``afe_ready`` is registered, with an asynchronous clear by
+either reset. It is high when the write side may accept, as above, and the
+FIFO will have a free word after this cycle's write, counting the read
+pointer as last synchronized. A sample offered while ``afe_ready`` is low
+is lost and counted by an 8-bit Gray counter on the AFE side, which the
+core reads through a synchronizer and reports in every symbol status
+packet. The counter wraps, and ``afe_rst_n`` clears it.
 
 Pointers are 5-bit Gray counts. The words are read only behind the
 synchronized write pointer, so every word is stable for at least two
@@ -360,7 +363,7 @@ holds these equality constraints:
 
 These constraints leave two degrees of freedom for six taps and four for
 eight. For four taps they leave none, and the four-tap table is the cubic
-Lagrange interpolator.
+Lagrange interpolator before rounding.
 
 At six and eight taps the optimum is not one table. The worst error lies
 at mu = 1/2, where the odd branches don't count, so the first- and
@@ -368,10 +371,7 @@ third-order branches can move along a segment without raising it. A second
 linear program, held to the first one's worst error, takes the end of that
 segment where the outer tap's first-order coefficient is smallest. The
 program runs over the table's entries, with the constraints as equality
-rows, and the values are rounded to six decimals of an LSB before the
-rounding search below, so that an exact integer such as the four-tap
-table's -576 doesn't fall to the next one by a last-bit error. Without
-these two steps the solver's choice and the rounding changed between
+rows, so that its choice doesn't hang on a basis that differs between
 hosts.
 
 The band ends at 0.3 fs (tone 1,229 of 2,048). A band to 3/8 fs
@@ -380,14 +380,39 @@ The band ends at 0.3 fs (tone 1,229 of 2,048). A band to 3/8 fs
 3/8 fs, for 14 dB lost at fs/4 and 7 dB lost at fs/8.
 
 The coefficients are rounded to s12.10 (value ``h/1024``). Orders 0 and 1
-of the half table are each rounded down or up, and every combination is
-tried (64 for six taps). Orders 2 and 3 follow from the exactness at
-mu = 0 and 1, so the rounded table keeps both that exactness and the
-symmetry. The combination kept is the one with the smallest worst ratio of
-rounded to unrounded error, over 24 frequencies of the band. The six-tap
-table kept has branch sums of exactly 1024, 0, 0 and 0, so a constant
-input passes unchanged at every delay. Exactness for quadratic and cubic
-inputs holds before the rounding only.
+each take floor(v) or floor(v) + 1 of their value v in LSBs, rounded first
+to six decimals, so an exact integer n is tried as n and n + 1. Every
+combination is tried (64 for six taps). Orders 2 and 3 follow from the
+exactness at mu = 0 and 1, so the rounded table keeps both that exactness
+and the symmetry. The combination kept is the one with the smallest worst
+ratio of rounded to unrounded error, over 24 frequencies of the band. The
+six-tap table kept has branch sums of exactly 1024, 0, 0 and 0, so a
+constant input passes unchanged at every delay. Exactness for quadratic and
+cubic inputs holds before the rounding only.
+
+.. list-table:: Half tables h[m][i] of the package (value h/1024)
+   :header-rows: 1
+
+   * - Order m
+     - 4 taps, i = 0, 1
+     - 6 taps, i = 0 to 2
+     - 8 taps, i = 0 to 3
+   * - 0
+     - -64, 576
+     - 25, -139, 626
+     - -9, 49, -156, 628
+   * - 1
+     - 21, -575
+     - -5, 46, -625
+     - 1, -5, 40, -614
+   * - 2
+     - 64, -64
+     - -25, 139, -114
+     - 9, -49, 156, -116
+   * - 3
+     - -21, 63
+     - 5, -46, 113
+     - -1, 5, -40, 102
 
 The coefficient width is the narrowest at which the rounded six-tap table
 keeps the designed error. ``python3 model/farrow_design.py --widths``
@@ -646,11 +671,12 @@ slots already issued:
 
 A slot waits while a tone of the same index, of any bit load, is in stages
 1 to 10, and while stage 11 writes an error-average word of the same pair
-(index bits 10:1). A repeated index therefore issues 12 cycles after the
-first pass (11 if the first had a zero bit load), and a pair partner that
-would issue exactly 11 cycles after the other half waits one cycle.
-Back-to-back traffic in rising index order never waits. A waiting slot
-holds every later slot behind it.
+(index bits 10:1). The test is made in the cycle in which the slot waits in
+the input register, before its stage 1. A repeated index therefore issues
+12 cycles after the first pass issues (11 if the first had a zero bit
+load), and a pair partner accepted exactly 11 cycles after the other half
+waits one cycle. Back-to-back traffic in rising index order never waits. A
+waiting slot holds every later slot behind it.
 
 Stages
 ~~~~~~
@@ -1044,7 +1070,9 @@ write takes effect for every tone accepted after it, and the step shift the
 same way. The gains and the loop enable take effect at the next solve.
 An error-average read returns a status word in its place in the output
 stream, and counts as a tone of its index for the hazard rules, so it
-returns the average after every tone accepted before it.
+returns the average after every tone accepted before it. An error-average
+read waits like a tone but holds no later slot, because it writes nothing
+back.
 
 After each solve the status unit sends a symbol status packet of four
 words with ``dm_status`` high. It leaves after the symbol's last tone and

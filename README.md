@@ -403,11 +403,9 @@ recorded in `runs/release.rst`.
   refit moved its factors by 0.9 to 1.1%, inside the 2% for which it is
   kept. It was not refitted on R16 to R20; on R20 its RC correlation at
   11.111 ns read 0.157 ns worst and 0.032 ns median.
-* The hand-off's SDC views still load sign-off's SDC helper for the
-  budgets' reference pin; without it, take the budgets from the integration
-  guide. The hand-off check holds each grade's budgets to 40%, 50% and 40%
-  of the period written in its own code, does not judge the shift mode's
-  port budgets, and needs Python's `tkinter` to run the SDC views.
+* The hand-off check holds each grade's `core_clk` port budgets to 40%,
+  50% and 40% of the period written in its own code, and does not judge
+  the shift mode's port budgets.
 * The six merge commits of release 1.0's history keep their default
   messages, which name the folder of a side branch. New messages would give
   every later commit new names, release 1.0's 30bf9e7 and later releases'
