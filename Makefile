@@ -60,7 +60,7 @@ help:
 	@echo "make picture-eco      close-up picture of the ECO's cells and nets under runs/"
 	@echo "make eco-paths        setup and hold of the ECO's endpoints on the sign-off extraction"
 	@echo "make floorplan-final  the floorplan check on the final DEF too, keep-out obstructions included"
-	@echo "make hold-repair-check  every hold repair ran with the hold-fix list free and every setup repair with its delay cells barred, with six bad logs"
+	@echo "make hold-repair-check  every hold repair ran with the hold-fix list free and every setup repair with its delay cells barred, with seven bad logs"
 	@echo "make ci               the model tests, ci-signoff, the estimator bench against release 1.1 with its bad copies, ci-flow, ci-equivalence, ci-early, the netlist checks, the proofs of the surviving mutants, the rate clipped scenarios, the ECO check's bad layouts, the SRAM wrappers' gate bench and the macro select check with their bad copies, as CI runs them"
 	@echo "make timing           placed setup timing with the worst paths"
 	@echo "make picture          layout picture of the placed design under runs/"

@@ -1325,8 +1325,8 @@ hold at both corners: ``ss_100C_1v60`` with the maximum RC of the
 platform's table and ``ff_n40C_1v95`` with the minimum. Setup is repaired
 first, with every cell of the don't-use list barred. The platform's
 ``hold_repair.tcl`` then frees the two delay cells of the hold-fix list,
-``clkdlybuf4s50_1`` and ``dlygate4sd3_1``, repairs hold with them and
-``buf_1``, and bars them again (*Tavira-TR platform set-up*, section Hold
+``clkdlybuf4s50_1`` and ``dlygate4sd3_1``, bars every other buffer,
+repairs hold with those two and ``buf_1`` alone, and restores both lists (*Tavira-TR platform set-up*, section Hold
 cells). Repair keeps 0.6 ns of setup and 0.1 ns of hold slack in hand, and
 a fifth of each slew and load limit.
 

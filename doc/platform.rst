@@ -49,7 +49,7 @@ what you must fit again for your own layout, and what you may keep.
      -
    * - ``hold_repair.tcl``
      - setup repair with the don't-use list, then hold repair with the
-       hold-fix list freed
+       hold-fix list alone
      - ``repair_setup_and_hold`` in the hooks after the clock tree and the
        global route
 
@@ -424,9 +424,11 @@ The other delay cells give 0.007 to 0.018 ns/um2, less than ``buf_1``, and
 put it only where setup has that much to spare. The two delay cells stay
 on the don't-use list, and the flow frees them with ``unset_dont_use`` for
 the hold repair alone, after the clock tree and on the global routes, and
-then bars them again. ``make hold-repair-check`` reads the logs of both
-steps and fails if a hold repair ran with a cell of the list barred, or a
-setup repair with a delay cell free.
+then bars them again. For the hold repair it bars every other buffer, so
+that the repair takes the list's three cells and no other, such as
+``clkbuf_1``. ``make hold-repair-check`` reads the logs of both steps and
+fails if a hold repair ran with a cell of the list barred or added another
+buffer, or if a setup repair ran with a delay cell free.
 
 Taps, fill and decap
 ~~~~~~~~~~~~~~~~~~~~

@@ -64,6 +64,9 @@ def check_log(stage, path, hold_cells, delay_cells, failures):
         match = INSERTED.match(line)
         if match:
             inserted[match[2]] = inserted.get(match[2], 0) + int(match[1])
+            failures.check(int(match[1]) <= 0 or match[2] in hold_cells,
+                           f"{stage}: line {number} says hold repair added {match[1]} {match[2]}, "
+                           "which is not on the hold-fix list")
             continue
         words = line.split()
         if not words or words[0] != "repair_timing":
@@ -108,8 +111,8 @@ def main():
     if failures.messages:
         print(f"check_hold_repair: FAIL, {len(failures.messages)} fault(s)")
         sys.exit(1)
-    print("check_hold_repair: PASS, every hold repair ran with the hold-fix list free, "
-          "and every setup repair with its delay cells barred")
+    print("check_hold_repair: PASS, every hold repair ran with the hold-fix list free and added no other "
+          "buffer, and every setup repair ran with the list's delay cells barred")
 
 
 if __name__ == "__main__":

@@ -50,6 +50,12 @@ def joint_repair(text):
     return text, count
 
 
+def other_buffer(text):
+    # Hold repair adds a buffer that is not on the list.
+    return re.subn(r"^(Hold repair: -?\d+ more \S+)$", r"\1\nHold repair: 3 more sky130_fd_sc_hd__clkbuf_1",
+                   text, count=1, flags=re.M)
+
+
 def no_repair(text):
     return re.subn(r"^repair_timing .*\n", "", text, flags=re.M)
 
@@ -77,6 +83,7 @@ def main():
         ("setup_free", lambda text: setup_free(text, delay_cell), "repairs setup with"),
         ("no_statements", no_statements, "with no statement of the hold-fix list"),
         ("joint_repair", joint_repair, "repairs hold with"),
+        ("other_buffer", other_buffer, "which is not on the hold-fix list"),
         ("no_repair", no_repair, "holds no hold repair"),
     ]
     missed = []
