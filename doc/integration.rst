@@ -9,23 +9,22 @@ This guide gives you what you need to place the block in the chip, feed it,
 clock it and time it at the top. The ports and their protocols are
 described in *Tavira-TR interface*.
 
-Release 1.5 (commit 54967e3, layout R20) replaces release 1.4 (commit
-897a323, layout R19) with the same function, ports, pins, outline, macros
-and power grid, and adds a speed grade: the block is signed off with
-``core_clk`` at 80 MHz (12.5 ns, grade ``tavira_tr``) and at 90 MHz
-(11.111 ns, grade ``tavira_tr_90``) on one layout. The grades differ in the
-core period and in the core port budgets, which are the same shares of it
-(section Ports). R20 is a new base layout, built at 11.111 ns. The
-insertion delay, the input hold, the output delays, the power and the
-pool of spare cells, 660 cells in 44 clusters, have moved.
+The block is signed off with ``core_clk`` at 80 MHz (12.5 ns, grade
+``tavira_tr``) and at 90 MHz (11.111 ns, grade ``tavira_tr_90``) on one
+layout. The grades differ in the core period and in the core port budgets,
+which are the same shares of it (section Ports). Layout R22 (commit
+7ac2c66) replaces release 1.6's R20 with the same function, ports, pins,
+outline, macros, power grid, placement and pool of spare cells, 660 cells
+in 44 clusters. Only the repair from the clock tree on differs, since hold
+is now repaired with the platform's hold-fix list, so the output delays,
+the input hold and the port budgets' reference pins have moved a little.
 
-The figures below are those of layout R20. Sign-off figures come from run
-W21, the whole sign-off of R20 at both grades with ``--record`` from a
-clean checkout, whose figures the release run W22 gave again to the last
-digit, and figures read from the views come from the views of R20, built
-with ``make handoff`` in W22's checkout from its extraction. The run record
-*Release 1.5* gives the runs. Where a figure depends on the grade, both are
-given.
+The figures below are those of layout R22. Sign-off figures come from run
+W27, the whole sign-off of R22 at both grades with ``--record`` from a
+clean checkout, and figures read from the views come from the views of
+R22, built with ``make handoff`` in W27's checkout from its extraction. The
+run record *Hold repair with the hold-fix list* gives the runs. Where a
+figure depends on the grade, both are given.
 
 Views
 -----
@@ -138,7 +137,7 @@ to (3,072.80, 1,920.32) in the block's coordinates. It holds the monitor's
 edges. The block has no cell, wire, strap or pin in the corner on any
 layer, and neither the LEF nor the GDS has a shape there.
 
-.. list-table:: The corner in the views of R20
+.. list-table:: The corner in the views of R22
    :header-rows: 1
 
    * - View
@@ -158,7 +157,7 @@ layer, and neither the LEF nor the GDS has a shape there.
        below it on the east edge and 1,289.74 um west of it on the north
        edge.
    * - GDS
-     - all 51 layers, 532 cells flattened
+     - all 51 layers, 523 cells flattened
      - no shape in the corner. The boundary (235/4) is the L-shaped
        footprint of the block.
 
@@ -179,7 +178,7 @@ The check prints these figures on every run, in lines such as
    LEF: keep-out corner from (2902.8, 1750.32) to (3072.8, 1920.32), 170 um square with its halo
    PASS  LEF: no OBS or pin shape in the keep-out corner on any of its 8 layers (li1, met1, met2, met3, met4, met5, nwell, pwell)
    LEF: east-edge signal pins end at y 1405.37, 344.95 um below the corner
-   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 532 cells flattened
+   PASS  GDS: no shape in the keep-out corner on any of its 51 layers, 523 cells flattened
 
 so the table can be refreshed from the release run's output.
 
@@ -189,7 +188,7 @@ Ports
 Signal pins are 0.14 um wide on met2 at the north and south edges and
 0.30 um wide on met3 at the west and east edges, and each carries its
 antenna areas in the LEF. Positions are pin centres along the edge, from
-the LEF of R20, where they lie as in R15, R17 and R19. From release 1.4 on, the
+the LEF of R22, where they lie as in R15, R17, R19 and R20. From release 1.4 on, the
 flow fixes every signal pin at its place and shape of release 1.3, and the
 floorplan check holds every layout to them.
 
@@ -281,12 +280,12 @@ sign-off command's SDC helper.
    * - Layout
      - ``core_clk``
      - ``afe_clk``
-   * - Base (R20)
-     - ``u_dm_link.g_entry[15].word[46]$_DFF_P_/CLK``
-     - ``u_afe_fifo.g_word[0].word_data[13]$_DFF_P_/CLK``
-   * - Compact derivative (C6)
-     - ``u_tone_pipeline.stage_tone[9]$_DFF_PP0_/CLK``
-     - ``u_afe_fifo.g_word[3].word_data[6]$_DFF_P_/CLK``
+   * - Base (R22)
+     - ``u_dm_link.g_entry[8].word[40]$_DFF_P_/CLK``
+     - ``u_afe_fifo.g_word[12].word_data[3]$_DFF_P_/CLK``
+   * - Compact derivative (C8)
+     - ``u_slope_estimator.sum_kp[31]$_DFF_PP0_/CLK``
+     - ``u_afe_fifo.g_word[3].word_data[5]$_DFF_P_/CLK``
 
 Clocks
 ------
@@ -305,17 +304,17 @@ block in your own tree's balance.
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``core_clk``
-     - mean arrival at the registers (W21, W22)
-     - 3.06
+     - mean arrival at the registers (W27)
+     - 3.07
      - 1.72
-     - 1.15
+     - 1.16
    * - ``core_clk``
      - shortest to longest path in the Liberty view
-     - 2.77 to 4.59
+     - 2.78 to 4.60
      - 1.56 to 2.58
      - 1.06 to 1.74
    * - ``afe_clk``
-     - mean arrival at the registers (W21, W22)
+     - mean arrival at the registers (W27)
      - 2.37
      - 1.33
      - 0.89
@@ -327,20 +326,20 @@ block in your own tree's balance.
 
 The longest ``core_clk`` path ends at the SRAMs' read clocks, which are
 delayed on purpose behind their read-data capture flops. The port
-registers lie within 127 ps of the mean arrival for ``core_clk`` at
-``ss_100C_1v60`` (W21), and the clock-pin slew is at most 108 ps at
+registers lie within 128 ps of the mean arrival for ``core_clk`` at
+``ss_100C_1v60`` (W27), and the clock-pin slew is at most 109 ps at
 ``tt_025C_1v80``. The tree is the same at both grades. In release 1.4 the
 ``core_clk`` registers saw the clock at 3.56, 2.00 and 1.34 ns, and the
 ``afe_clk`` registers at 1.79, 1.00 and 0.67 ns.
 
 Because every output leaves a register, its delay includes the insertion
-delay. ``dm_valid`` appears 4.58 ns after the rising edge of ``core_clk``
-at ``ss_100C_1v60`` with 20 fF, 2.51 ns at ``tt_025C_1v80`` and 1.67 ns at
+delay. ``dm_valid`` appears 4.69 ns after the rising edge of ``core_clk``
+at ``ss_100C_1v60`` with 20 fF, 2.57 ns at ``tt_025C_1v80`` and 1.71 ns at
 ``ff_n40C_1v95`` (release 1.4: 5.53 ns at ``ss_100C_1v60``). For the same
 reason an input must be held after the edge. The hold constraints of the
-``ff_n40C_1v95`` view on ``core_clk`` inputs reach 0.78 to 1.06 ns over the
-view's input slews (``fft_tone_config``), and 0.36 to 0.66 ns on
-``afe_clk`` inputs (``afe_data[1]``), unless your tree gives the block's
+``ff_n40C_1v95`` view on ``core_clk`` inputs reach 0.77 to 1.06 ns over the
+view's input slews (``fft_tone_config``), and 0.32 to 0.67 ns on
+``afe_clk`` inputs (``scan_in[0]``), unless your tree gives the block's
 clock pin that much of the latency. In release 1.4 they reached 1.13 ns and
 0.51 ns. The hold at the pin is the same at both grades, since the
 views are.
@@ -391,7 +390,7 @@ The static drop budget of 3% per rail is shared with the chip, because the
 drops add. The block may drop 1.5% from its met5 pins to its cells, and your
 grid may drop 1.5% from the chip's supply to those pins.
 
-.. list-table:: Power and static drop, runs W21 and W22
+.. list-table:: Power and static drop, run W27
    :header-rows: 1
 
    * - Figure
@@ -400,7 +399,7 @@ grid may drop 1.5% from the chip's supply to those pins.
    * - Power on the workload run at ``tt_025C_1v80``
      - 78.2 mW, of which 49.1 mW in the macros and 7.2 mW in the clock
        network
-     - 79.4 mW, of which 49.2 mW in the macros and 7.7 mW in the clock
+     - 79.3 mW, of which 49.2 mW in the macros and 7.7 mW in the clock
        network
    * - Limit (the specification's goal)
      - 82 mW
@@ -455,7 +454,7 @@ clocks. In ``shift`` both clocks run at 20 MHz with ``scan_en`` and
 ``scan_mode`` high. Each chain shifts on the rising edge of its clock, and
 its output comes straight from its last flop.
 
-.. list-table:: Chains, layout R20
+.. list-table:: Chains, layout R22
    :header-rows: 1
 
    * - Chain
@@ -472,7 +471,7 @@ its output comes straight from its last flop.
      - ``scan_in[1]`` to ``scan_in[10]``, ``scan_out[1]`` to
        ``scan_out[10]``
 
-The 88 spare scan flops of R20 are tied low and belong to no chain.
+The 88 spare scan flops of R22 are tied low and belong to no chain.
 
 The hand-off carries every chain flop by flop in
 ``scan/tavira_tr_chains.txt``, traced from the netlist view. Take the
@@ -483,7 +482,7 @@ chain, and its flops follow one a line in shift order, from the flop fed by
 those of the netlist view without the Verilog escape character, and lines
 that begin with ``#`` are comments. A flop that holds the complement of the
 bit shifted in would be marked ``inverted``, and a chain whose output is
-inverted would be marked ``inverting`` on its first line. No chain of R20
+inverted would be marked ``inverting`` on its first line. No chain of R22
 inverts.
 
 ``scan_mode`` bypasses both reset synchronizers, so the reset ports clear
@@ -537,8 +536,8 @@ scan flops ``sdfrtp_1`` and a tie cell. Every input is tied low by the
 cluster's tie cell, the outputs are open, and the flops' clocks are tied,
 so the pool draws leakage only. The table of every spare, with its master,
 place and cluster, is the run record *Spare cells*
-(``runs/spare_cells.rst``), written from R20's DEF by
-``scripts/spare_table.py``. R20 uses none of them.
+(``runs/spare_cells.rst``), written from R22's DEF by
+``scripts/spare_table.py``. R22 uses none of them.
 
 A metal-only change keeps every layer below ``mcon`` as it is. The project's
 ECO check compares those layers of the GDS and the placed components of
@@ -664,23 +663,24 @@ the chip may route over the block on met5 between the supply straps.
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The figures below come from run W23 on layout C6, at 12.5 ns.
+The figures below come from run W27 on layout C8, at 12.5 ns. C8 replaces
+release 1.6's C6 as R22 replaces R20.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - C6
+     - C8
    * - ``core_clk`` mean arrival at the registers, ss / tt / ff
-     - 3.33 / 1.86 / 1.24 ns
+     - 3.33 / 1.86 / 1.25 ns
    * - ``afe_clk`` mean arrival at the registers, ss / tt / ff
      - 1.32 / 0.73 / 0.49 ns
    * - Hold that an input needs in the ff view, ``core_clk`` / ``afe_clk``
-     - up to 1.100 ns (``fft_tone_data[12]``) / 0.316 ns (``afe_data[11]``)
+     - up to 1.097 ns (``fft_tone_data[12]``) / 0.319 ns (``afe_data[11]``)
    * - Setup and hold slack inside the block
-     - +1.308 ns, +0.091 ns
+     - +1.384 ns, +0.096 ns
    * - Workload power, with the macros' 42 mW
-     - 79.11 mW
+     - 79.14 mW
    * - Static drop from the met5 pins, ``VDD`` / ``VSS``
      - 0.40% / 0.37%
 

@@ -698,10 +698,57 @@ the keep-out.
      - 0
      - 46.4%, 61.2%
      - ``release_1_6.rst``
+   * - R21, C7
+     - f92cc37
+     - R20 and C6 from their placements, hold repaired with the hold-fix
+       list's delay cells freed, other buffers still free, to GDS
+     - 0 (R21: +1.977 at 12.5 ns, +1.041 at 11.111 ns; C7: +1.430)
+     - 0
+     - +0.075, +0.092
+     - 3, 4 (global route)
+     - 0
+     - 46.4%, 61.2%
+     - ``hold_repair.rst``
+   * - W26
+     - f92cc37
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R21 and C7 in a clean
+       clone, SIGNOFF PASS for all three configurations, 14 and 13 project
+       steps, lock and hand-off passed; superseded by R22 and C8
+     - 0
+     - 0
+     - +0.075, +0.092
+     - 
+     - 0
+     - 46.4%, 61.2%
+     - ``hold_repair.rst``
+   * - R22, C8
+     - 7ac2c66
+     - as R21 and C7 with every other buffer barred for hold repair, to
+       GDS
+     - 0 (R22: +1.913 at 12.5 ns, +0.948 at 11.111 ns; C8: +1.384)
+     - 0
+     - +0.094, +0.096
+     - 1, 12 (global route)
+     - 0
+     - 46.4%, 61.2%
+     - ``hold_repair.rst``
+   * - W27
+     - 7ac2c66
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R22 and C8 in a clean
+       clone, SIGNOFF PASS for ``tavira_tr``, ``tavira_tr_90`` and
+       ``tavira_tr_compact``, 14 and 13 project steps, lock and both
+       hand-offs passed (71 min)
+     - 0 (R22: +1.913 at 12.5 ns, +0.948 at 11.111 ns; C8: +1.384)
+     - 0
+     - +0.094, +0.096
+     - 
+     - 0
+     - 46.4%, 61.2%
+     - ``hold_repair.rst``
    * - CI
      - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f,
        040ac03, aae74da, 897a323, 04e5212, 54967e3, 34ad710, bd058c8,
-       bb5b714, 7a4a4b2, 804fa73
+       bb5b714, 7a4a4b2, 804fa73, 7ac2c66
      - ``.ci/run`` in clean clones with an empty home folder: 10 passed;
        8 passed and 2 failed on the lock check of ``tb/pending``'s rows;
        10 passed; 10 passed; 12 passed; 12 passed; 12 passed; 15 passed and
@@ -710,7 +757,8 @@ the keep-out.
        16 passed and 1 failed of 17 on bd058c8 and bb5b714 (15 min 23 s
        and 15 min 6 s), where the coefficient generator's check fails on
        this machine (``release_1_6.rst``); 17 passed (13 min 34 s) once the
-       generator was mended; 17 passed (15 min 43 s)
+       generator was mended; 17 passed (15 min 43 s); 17 passed (11 min
+       10 s)
      - 
      - 
      - 
@@ -728,20 +776,21 @@ run W14 from R16, run W18 from R18, run W19 from R19, the layout of
 release 1.4, and run W21 from R20, the layout of release 1.5, with the
 figures of both speed grades under their names ``tavira_tr`` and
 ``tavira_tr_90``. Run W23 added the compact derivative's figures from C6
-under ``tavira_tr_compact``. The messages of commits b111038 and 040ac03 call the short
+under ``tavira_tr_compact``, and run W27 wrote all three again from R22
+and C8. The messages of commits b111038 and 040ac03 call the short
 sign-off runs of release 1.4 Q1 to Q5; the records name them Y1 to Y4,
 since Q1 to Q15 name earlier runs.
 
 Runs Q1 to Q3 are short sign-off runs on R1, R3 and R4 with ``--only``,
-described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R20
+described in ``route_first.rst``. ``tavira_tr_routed.png`` shows layout R22
 with its signal wires hidden: the macros, the logic cells, the decap, the
 spare clusters, the met4 and met5 supply straps, the pins on each edge and
-the keep-out, with a legend drawn in. ``tavira_tr_clock.png`` shows R20's
+the keep-out, with a legend drawn in. ``tavira_tr_clock.png`` shows R22's
 ``core_clk`` tree by level over the floorplan. ``tavira_tr_base.png`` and
 ``tavira_tr_compact_placed.png``, ``tavira_tr_compact_routed.png``,
 ``tavira_tr_compact_clock.png`` and ``tavira_tr_compact_congestion.png``
-show the compact derivative: layout C6's placement, layout C6, its tree and
-its global route's demand over capacity. ``tavira_tr_base.png`` and
+show the compact derivative: the placement of C6, which C8 shares, layout
+C8, its tree and its global route's demand over capacity. ``tavira_tr_base.png`` and
 ``tavira_tr_eco.png`` show layout R16 with its clusters and the ECO of R17,
 as release 1.3 recorded them.
 

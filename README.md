@@ -12,13 +12,72 @@ die of 3,072.80 x 1,920.32 um. A compact derivative, `tavira_tr_compact`,
 lays the same netlist out on 2,099.90 x 2,099.84 um for the two-line chip
 and is signed off at 80 MHz.
 
-![Routed layout R20 with its signal wires hidden](runs/tavira_tr_routed.png)
+![Routed layout R22 with its signal wires hidden](runs/tavira_tr_routed.png)
 
-*Layout R20, drawn by `make picture-routed` from the final DEF: the SRAM
+*Layout R22, drawn by `make picture-routed` from the final DEF: the SRAM
 macros, logic cells and decap, the 44 clusters of spare cells, the met4 and
 met5 supply straps, the signal and supply pins on each edge, and the
 keep-out in the north-east corner. `runs/tavira_tr_clock.png`, drawn by
 `make picture-clock`, shows its `core_clk` tree by level.*
+
+## Layouts R22 and C8
+
+Layouts R22 and C8 are release 1.6's R20 and C6 built again from their
+placements with hold repair on the platform's hold-fix list (*Tavira-TR
+platform set-up*, section Hold cells). After the clock tree and on the
+global routes, setup is repaired with the whole don't-use list barred, and
+hold with `buf_1`, `clkdlybuf4s50_1` and `dlygate4sd3_1` alone
+(`platform/hold_repair.tcl`). Before, the flow repaired hold with both delay
+cells barred and any other buffer free, so R20's hold buffers were mostly
+`clkbuf_1`, `clkbuf_2` and `buf_2`. The new sign-off step
+`make hold-repair-check` reads the flow's logs and fails on a hold repair
+with a listed cell barred or another buffer added, and on a setup repair
+with a delay cell free. It failed on the flow before the change and on
+seven bad logs. Function, netlist, outline, macros, pins, grid and
+placement are release 1.6's. The run record *Hold repair with the hold-fix
+list* (`runs/hold_repair.rst`) gives the runs, the comparison and what
+went unchecked.
+
+![Routed layout C8 of the compact derivative](runs/tavira_tr_compact_routed.png)
+
+*Layout C8, drawn by `make VARIANT=compact picture-routed`. Its clock tree
+is in `runs/tavira_tr_compact_clock.png` and its global-route congestion in
+`runs/tavira_tr_compact_congestion.png`.*
+
+Run W27, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+7ac2c66 with the locked files beside it, built R22 and C8 at their recorded
+hashes and gave **SIGNOFF PASS** for `tavira_tr`, `tavira_tr_90` and
+`tavira_tr_compact` (29 passed, 5 with nothing to judge, each), with 14 of
+14 and 13 of 13 project steps, `hold-repair-check` among them, in 71 min.
+`signoff lock` passed in the same clone, and both layouts' hand-off checks
+gave 0 failed. The figures below are W27's, and `runs/signoff.csv` holds
+them. CI passed 17 of 17 steps on 7ac2c66 in 11 min 10 s.
+
+| Target | Limit | R22 at 80 MHz (W27) | R22 at 90 MHz (W27) | C8, compact (W27) |
+|---|---|---|---|---|
+| Die | 5,900,760 um2 / at most 2,100 um a side and 4,410,000 um2 | 3,072.80 x 1,920.32 um | the same | 2,099.90 x 2,099.84 um (4,409,454 um2) |
+| Setup at ss_100C_1v60, extracted, 5% derates | 0 ns | +1.913 ns (R20: +1.848) | +0.948 ns (R20: +0.921) | +1.384 ns (C6: +1.308) |
+| Hold at ff_n40C_1v95, both modes | 0 ns | +0.094 ns (R20: +0.096) | +0.094 ns | +0.096 ns (C6: +0.091) |
+| Scan shift setup, ss | 0 ns | +8.07 ns | +6.68 ns | +5.04 ns |
+| Workload power | 82 mW / 88 mW | 78.18 mW | 79.32 mW | 79.14 mW |
+| Skew of `core_clk` at ss | 0.30 ns (goal) | 0.258 ns | the same tree | **0.318 ns** (C6: 0.286 ns) |
+| Port registers from the mean arrival | 500 ps | 128 ps | 128 ps | 183 ps |
+| Clock-pin slew at tt | 150 ps | 109 ps | 109 ps | 107 ps |
+| `core_clk` / `afe_clk` mean arrival, ss | reported (goal 2.8 ns for `core_clk`) | 3.07 / 2.37 ns | the same | 3.33 / 1.32 ns |
+| Input hold needed in the ff view, `core_clk` | reported (goal 0.9 ns) | 1.063 ns | the same views | 1.097 ns |
+| Static drop, worst rail | 1.5% | 0.68% | 0.69% | 0.40% |
+| RC correlation, worst / median | 4% and 1% of the period | judged at 90 MHz | 0.149 / 0.033 ns | 0.166 / 0.029 ns |
+| DRC, LVS, antennas, router | clean | 0 markers, clean, clean, 0 | the same GDS | 0 markers, clean, clean, 0 |
+| Symbol and resample cycles | 2,100 and 4,140 | 2,056 and 4,096 | the same | 2,056 and 4,096 |
+| Utilization, placed cells, wire | reported | 46.41%, 63,731, 2,518,787 um | the same | 61.21%, 55,814, 2,675,843 um |
+| Cells named as hold buffers, of them on the hold-fix list | reported | 148, 145 (R20: 215, 17) | the same | 150, 145 (C6: 238, 19) |
+
+**Closed:** hold repair on the hold-fix list at both repairs of the flow,
+for both layouts, with its check; sign-off of R22 at both grades and of C8.
+**Open:** C8's `core_clk` skew, 0.318 ns against the goal of 0.30 ns
+(C6: 0.286 ns); the `core_clk` arrival and the input hold over the
+project's goals on both layouts; the estimator's cell targets (each a row of
+`signoff/pending`). Known limitations are listed below.
 
 ## Release 1.6
 
@@ -32,11 +91,8 @@ release run are given in `runs/release_1_6.rst`, with the plan in short,
 the trials C0 to C5, the comparison of C6 with R20, the ten worst paths,
 the link lengths and what failed or went unchecked.
 
-![Routed layout C6 of the compact derivative](runs/tavira_tr_compact_routed.png)
-
-*Layout C6, drawn by `make VARIANT=compact picture-routed`. Its clock tree
-is in `runs/tavira_tr_compact_clock.png` and its global-route congestion in
-`runs/tavira_tr_compact_congestion.png`.*
+The pictures in `runs/` now show R22 and C8, which replace R20 and C6
+(above).
 
 | Target | Limit | R20 at 80 MHz (W22) | C6, compact (W23) |
 |---|---|---|---|
@@ -74,7 +130,8 @@ on 7a4a4b2 passed 17 of 17 steps in 13 min 34 s.
 You rebuild the releases with `git checkout COMMIT` and `make signoff`:
 1.5 is 54967e3 (R20, both grades), 1.4 is 897a323 (R19), 1.3 is 8ccb655
 (R17), 1.2 is 19864b8 (R15), 1.1 is 5c7f763 (R13) and 1.0 is 30bf9e7 (R9).
-From release 1.6 on, `make signoff` builds R20 and C6 and signs both off,
+From release 1.6 on, `make signoff` builds the base and the compact layout
+(R20 and C6 at release 1.6, R22 and C8 from 7ac2c66 on) and signs both off,
 and `make VARIANT=compact TARGET` runs any flow target on the derivative.
 
 ## Release 1.5
@@ -313,8 +370,8 @@ recorded in `runs/release.rst`.
 ## Known limitations
 
 * Every figure through an SRAM macro, the power (78.2 mW on the workload
-  run at 80 MHz and 79.4 mW at 90 MHz, 49.1 and 49.2 mW of it in the
-  macros) and the static drop are estimates: the
+  run at 80 MHz and 79.3 mW at 90 MHz on R22, 49.1 and 49.2 mW of it in
+  the macros) and the static drop are estimates: the
   SRAMs have typical-only Liberty views, which sign-off derates by 10%.
   The macros' 49.1 mW is Liberty's 7.1 mW, the clock pins' energy of the
   edges that the port gates pass, plus the specification's 6 mW and 3 mW
@@ -347,13 +404,20 @@ recorded in `runs/release.rst`.
   at 3fs/8, and above 0.3 fs no six-tap cubic design keeps the lower band's
   figures (*Tavira-TR specification*, section Farrow resampler). The
   model's line test measures tones up to fs/8 only.
-* The clock reaches the `core_clk` registers 3.06 ns after the pin at
-  ss_100C_1v60 on R20 (1.15 ns at ff_n40C_1v95), against release 1.4's
-  goal of 2.8 ns (`signoff/pending`). Inputs need hold at the pin at the
+* The clock reaches the `core_clk` registers 3.07 ns after the pin at
+  ss_100C_1v60 on R22 (1.16 ns at ff_n40C_1v95; C8: 3.33 and 1.25 ns),
+  against release 1.4's goal of 2.8 ns (`signoff/pending`). Inputs need hold at the pin at the
   fast corner unless the chip's tree gives the block's clock pin that
   latency (*Tavira-TR integration*, section Clocks). The `afe_clk`
   registers see their clock later than on R19, 2.37 ns against 1.79 ns at
   ss_100C_1v60, which no limit judges.
+* C8 spreads the `core_clk` registers' arrivals over 0.318 ns at ss with
+  the derates, against the goal of 0.30 ns (C6: 0.286 ns), and
+  `signoff/pending` lists it. No attempt at it has been made.
+* The setup repair on the global routes also pads hold that its own moves
+  break, with any buffer but the list's delay cells: 1 buffer on R22 and 2
+  on C8. `make hold-repair-check` counts these with the setup repair and
+  does not see them.
 * The 90 MHz grade is met by repair in the layout on a netlist that
   synthesis built for 12.5 ns. Repair at 11.111 ns left 62,124 placed cells
   against R19's 54,763 (7,361 more inverters, gates and buffers): the
@@ -370,7 +434,8 @@ recorded in `runs/release.rst`.
   (5.5 nF); sign-off analyses static drop only.
 * The RTL is release 1.4's. In runs W21 and W22 sign-off's mutant draw at
   both grades left the same four survivors as run M7, each caught by the tests
-  below.
+  below. In run W27 it caught 27 of 30 and 19 of 20 again; which mutants
+  survived there was not compared with M7.
 * Sign-off's own mutant draw on the release 1.4 RTL (run M7) leaves four
   survivors of 50: the delta's overflow mask, which the estimator's unit
   bench catches (`make estimator-bench-fault`); two read ports selected in
@@ -397,12 +462,12 @@ recorded in `runs/release.rst`.
   blockages or rows, nor the GDS against the DEF.
 * On R16 the spare clusters lay within 181 um of 99% of the logic cells,
   but the SRAM read-data capture flops and repair buffers beside the
-  macros lay up to 880 um from the nearest cluster. R20 has 44 clusters
-  in place of 46, and their distances were not measured again.
+  macros lay up to 880 um from the nearest cluster. R20 and R22 have 44
+  clusters in place of 46, and their distances were not measured again.
 * The RC table was fitted on trial layout R7 and is held on R15, where a
   refit moved its factors by 0.9 to 1.1%, inside the 2% for which it is
-  kept. It was not refitted on R16 to R20; on R20 its RC correlation at
-  11.111 ns read 0.157 ns worst and 0.032 ns median.
+  kept. It was not refitted on R16 to R22; on R22 its RC correlation at
+  11.111 ns read 0.149 ns worst and 0.033 ns median (run W27).
 * The hand-off check holds each grade's `core_clk` port budgets to 40%,
   50% and 40% of the period written in its own code, and does not judge
   the shift mode's port budgets.
@@ -425,9 +490,10 @@ judges every target above. How each tool serves each step is given in
 | `make ci` | the test command: model tests, the sign-off checks of design, bench, coverage and mutants, the estimator's unit bench with its changed copies, the flow through placement with its checks, the equivalence proof of the placed netlist, the early sign-off, scan shift, four-state reset, the proofs of the surviving mutants, the rate clipped scenarios one at a time, the ECO check on its bad copies of a small layout, the wrapper bench and the macro select check with their bad copies |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/flow/` |
 | `make cts`, `make route`, `make final` | clock tree, routing with decap, fill, the final DEF and the GDS |
-| `make eco` | a metal-only ECO of the base layout: the new RTL's synthesis, the plan, the rewiring of spare cells with incremental routing, and the ECO layout's DEF, netlist and GDS in `build/eco/` (not run on R19 or R20, whose RTL is the current one) |
-| `make signoff` | the base layout R20 to GDS at 11.111 ns and the compact derivative C6 at 12.5 ns, then side by side the project's own checks and the whole sign-off of each: R20 at both grades, 80 MHz (`signoff-run`) and 90 MHz (`signoff-run-90`), one after the other, and C6 at 80 MHz (`LAYOUT=eco` signs off an ECO layout, with the ECO checks) |
+| `make eco` | a metal-only ECO of the base layout: the new RTL's synthesis, the plan, the rewiring of spare cells with incremental routing, and the ECO layout's DEF, netlist and GDS in `build/eco/` (not run on R19 to R22, whose RTL is the current one) |
+| `make signoff` | the base layout R22 to GDS at 11.111 ns and the compact derivative C8 at 12.5 ns, then side by side the project's own checks and the whole sign-off of each: R22 at both grades, 80 MHz (`signoff-run`) and 90 MHz (`signoff-run-90`), one after the other, and C8 at 80 MHz (`LAYOUT=eco` signs off an ECO layout, with the ECO checks) |
 | `make VARIANT=compact TARGET` | any flow, check or view target on the compact derivative, into `build/compact/`; `make ci-compact` is its flow through placement with its checks and early sign-off, and `make picture-congestion` draws a layout's global-route congestion |
+| `make hold-repair-check` | the logs of the clock tree and global route steps: every hold repair with the hold-fix list free and no other buffer added, every setup repair with the list's delay cells barred, and the same check on seven bad logs |
 | `make base-check`, `make eco-check`, `make eco-check-fault` | the base DEF against its recorded hash; the layers below `mcon` and the components of an ECO layout against the base; the ECO check on copies with a cell moved, a cell swapped and an li1 shape changed |
 | `make spare-table`, `make picture-eco`, `make eco-paths` | the table of spare cells in `runs/`, the close-up picture of the ECO, and the setup and hold of its endpoints |
 | `make clock-trial TRIAL=NAME TRIAL_SETTINGS=...`, `make clock-tree-report`, `make picture-clock` | a tree trial on the placed design in a layout variant of its own, with the tree report after the tree and the global route; the tree report of the final layout; the picture of its tree by level in `runs/` |
@@ -455,7 +521,7 @@ judges every target above. How each tool serves each step is given in
 | `tb/`, `tests/` | the self-checking testbench, generated test vectors and the project's own checks |
 | `model/` | the bit-exact reference model and the Farrow coefficient design |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `platform/` | the platform set-up generated from the installed kit, with the RC table's fit |
+| `platform/` | the platform set-up generated from the installed kit, with the RC table's fit and the hold repair script |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, decap, GDS and hand-off scripts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
