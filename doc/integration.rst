@@ -12,8 +12,8 @@ described in *Tavira-TR interface*.
 The block is signed off with ``core_clk`` at 80 MHz (12.5 ns, grade
 ``tavira_tr``) and at 90 MHz (11.111 ns, grade ``tavira_tr_90``) on one
 layout. The grades differ in the core period and in the core port budgets,
-which are the same shares of it (section Ports). Layout R22 (commit
-7ac2c66) replaces release 1.6's R20 with the same function, ports, pins,
+which are the same shares of it (section Ports). Release 1.7 (commit
+101672d, layout R22) replaces release 1.6's R20 with the same function, ports, pins,
 outline, macros, power grid, placement and pool of spare cells, 660 cells
 in 44 clusters. Only the repair from the clock tree on differs, since hold
 is now repaired with the platform's hold-fix list, so the output delays,
@@ -21,7 +21,8 @@ the input hold and the port budgets' reference pins have moved a little.
 
 The figures below are those of layout R22. Sign-off figures come from run
 W27, the whole sign-off of R22 at both grades with ``--record`` from a
-clean checkout, and figures read from the views come from the views of
+clean checkout, whose figures the release run W28 gave again to the last
+digit, and figures read from the views come from the views of
 R22, built with ``make handoff`` in W27's checkout from its extraction. The
 run record *Hold repair with the hold-fix list* gives the runs. Where a
 figure depends on the grade, both are given.

@@ -745,6 +745,20 @@ the keep-out.
      - 0
      - 46.4%, 61.2%
      - ``hold_repair.rst``
+   * - W28
+     - 101672d
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       release 1.7: R22 and C8 at their recorded hashes, SIGNOFF PASS with
+       the release bars for all three configurations, 14 and 13 project
+       steps, lock, hand-off views of both layouts; every figure equal to
+       W27's, run times aside (61 min)
+     - 0 (R22: +1.913 at 12.5 ns, +0.948 at 11.111 ns; C8: +1.384)
+     - 0
+     - +0.094, +0.096
+     - 
+     - 0
+     - 46.4%, 61.2%
+     - ``hold_repair.rst``
    * - CI
      - a81b5ae, f342773, 19864b8, 7b5156d, 4655697, 8ccb655, dc2987f,
        040ac03, aae74da, 897a323, 04e5212, 54967e3, 34ad710, bd058c8,

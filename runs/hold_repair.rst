@@ -72,6 +72,11 @@ Runs
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone, with the
        locked files beside it, then ``signoff lock`` and both hand-offs
      - see Sign-off
+   * - W28
+     - 101672d
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, then
+       ``signoff lock`` and both hand-offs
+     - release 1.7, see Sign-off
 
 Both layouts are built from the placements of R20 and C6, which the fix
 does not touch. Only the steps from the clock tree on differ.
@@ -103,6 +108,26 @@ their recorded hashes and ran both layouts' steps side by side, then
 
 The run wrote the three configurations' figures into ``runs/signoff.csv``.
 CI passed 17 of 17 steps on 7ac2c66 in 11 min 10 s.
+
+Run W28 is the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of 101672d, which adds W27's records to 7ac2c66, set up as W27.
+Both DEFs matched their recorded hashes again.
+
+.. code-block:: text
+
+   SIGNOFF PASS tavira_tr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tavira_tr_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   14 passed, 0 failed
+   SIGNOFF PASS tavira_tr_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   13 passed, 0 failed
+   LOCK PASS
+   Hand-off check: 0 failed        (make handoff, both grades)
+   Hand-off check: 0 failed        (make VARIANT=compact handoff)
+
+With the release bars, record passed in every configuration. Each report
+holds 89 figures, and against W27's only the RTL simulation's run time
+differs. The sign-off took 61 min and 62 min with the hand-off views.
+Release 1.7 is commit 101672d.
 
 R22 against R20, C8 against C6
 ------------------------------

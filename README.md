@@ -20,9 +20,10 @@ met5 supply straps, the signal and supply pins on each edge, and the
 keep-out in the north-east corner. `runs/tavira_tr_clock.png`, drawn by
 `make picture-clock`, shows its `core_clk` tree by level.*
 
-## Layouts R22 and C8
+## Release 1.7
 
-Layouts R22 and C8 are release 1.6's R20 and C6 built again from their
+**Release 1.7** is commit 101672d, layouts R22 and C8. They are release
+1.6's R20 and C6 built again from their
 placements with hold repair on the platform's hold-fix list (*Tavira-TR
 platform set-up*, section Hold cells). After the clock tree and on the
 global routes, setup is repaired with the whole don't-use list barred, and
@@ -51,7 +52,15 @@ hashes and gave **SIGNOFF PASS** for `tavira_tr`, `tavira_tr_90` and
 14 and 13 of 13 project steps, `hold-repair-check` among them, in 71 min.
 `signoff lock` passed in the same clone, and both layouts' hand-off checks
 gave 0 failed. The figures below are W27's, and `runs/signoff.csv` holds
-them. CI passed 17 of 17 steps on 7ac2c66 in 11 min 10 s.
+them. CI passed 17 of 17 steps on 7ac2c66 in 11 min 10 s. Run W28,
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of 101672d, which
+adds W27's records, built both layouts at their recorded hashes and gave
+**SIGNOFF PASS** with the release bars for all three configurations (30
+passed and 4 with nothing to judge, each), with 14 of 14 and 13 of 13
+project steps, in 61 min. `signoff lock` and both hand-off checks passed in
+the same clone, and every figure of its reports equals W27's but the RTL
+simulation's run time. You rebuild release 1.7 with `git checkout 101672d`
+and `make signoff`.
 
 | Target | Limit | R22 at 80 MHz (W27) | R22 at 90 MHz (W27) | C8, compact (W27) |
 |---|---|---|---|---|
@@ -73,7 +82,8 @@ them. CI passed 17 of 17 steps on 7ac2c66 in 11 min 10 s.
 | Cells named as hold buffers, of them on the hold-fix list | reported | 148, 145 (R20: 215, 17) | the same | 150, 145 (C6: 238, 19) |
 
 **Closed:** hold repair on the hold-fix list at both repairs of the flow,
-for both layouts, with its check; sign-off of R22 at both grades and of C8.
+for both layouts, with its check; sign-off of R22 at both grades and of C8,
+with the release bars.
 **Open:** C8's `core_clk` skew, 0.318 ns against the goal of 0.30 ns
 (C6: 0.286 ns); the `core_clk` arrival and the input hold over the
 project's goals on both layouts; the estimator's cell targets (each a row of
@@ -128,7 +138,7 @@ from 7a4a4b2 on with the package unchanged (see the release record), and CI
 on 7a4a4b2 passed 17 of 17 steps in 13 min 34 s.
 
 You rebuild the releases with `git checkout COMMIT` and `make signoff`:
-1.5 is 54967e3 (R20, both grades), 1.4 is 897a323 (R19), 1.3 is 8ccb655
+1.7 is 101672d (R22 and C8), 1.6 is 4b6c078 (R20 and C6), 1.5 is 54967e3 (R20, both grades), 1.4 is 897a323 (R19), 1.3 is 8ccb655
 (R17), 1.2 is 19864b8 (R15), 1.1 is 5c7f763 (R13) and 1.0 is 30bf9e7 (R9).
 From release 1.6 on, `make signoff` builds the base and the compact layout
 (R20 and C6 at release 1.6, R22 and C8 from 7ac2c66 on) and signs both off,
